@@ -35,8 +35,36 @@ connect_supplies
 check_supply_pins
 
 # DETAILED ROUTE
+# The router can stop with DRT-1231 on a tile pin whose net the ECO did not touch: the pin's old wire then no
+# longer meets the pin access that the router computed afresh. The net's wire is destroyed and the route run
+# again, four runs at most; any other error, or a fourth stop, ends the stage.
+proc route_eco_nets {drc_report tries} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= $tries} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} err]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$err ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "detailed route stopped: $err"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route stopped on pin $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "detailed route stopped on pin $pin, whose net [$net getName] has no wire left to remove"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "route try $try stopped at pin $pin: wire of net [$net getName] removed, routing again"
+  }
+  error "detailed route still stopped after $tries tries"
+}
 set drc_report $reports/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+route_eco_nets $drc_report 4
 
 check_routed $drc_report $::env(OUTPUT_FAILED)
 check_antennas
