@@ -2,8 +2,8 @@ source flow/top/views.tcl
 
 # ECO ON THE ROUTED TOP
 # The routed top is timed on its extracted parasitics. Hold misses get delay buffers, and slew or capacitance
-# misses a larger driver or a buffer; only the new and resized cells move, and only the nets they touch are
-# routed again.
+# misses a larger driver or a buffer. Only the new and resized cells move, the global route is redone only for
+# the nets they touch, and the detailed route is redone in full.
 open_top_stage
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(INPUT_SPEF)
@@ -35,36 +35,23 @@ connect_supplies
 check_supply_pins
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a tile pin whose net the ECO did not touch: the pin's old wire then no
-# longer meets the pin access that the router computed afresh. The net's wire is destroyed and the route run
-# again, four runs at most; any other error, or a fourth stop, ends the stage.
-proc route_eco_nets {drc_report tries} {
-  set block [ord::get_db_block]
-  for {set try 1} {$try <= $tries} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} err]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$err ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error "detailed route stopped: $err"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed route stopped on pin $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] eq "NULL"} {
-      error "detailed route stopped on pin $pin, whose net [$net getName] has no wire left to remove"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "route try $try stopped at pin $pin: wire of net [$net getName] removed, routing again"
+# Every signal and clock wire is removed, and detailed routing starts again from the guides, which the incremental
+# global route updated for the nets that the ECO touched. Routing only those nets on top of the old wires stopped
+# twice with DRT-1231 at pin u_tile3/swap, whose net the ECO had not touched; with that net's wire removed as well,
+# it stalled at 87 markers for 57 iterations, most of them the clock trunk's double spacing measured at vias onto
+# cell pins that the first route had left clean.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
-  error "detailed route still stopped after $tries tries"
 }
+puts "wires removed for a full detailed route: $removed"
 set drc_report $reports/6_eco_drc.rpt
-route_eco_nets $drc_report 4
+detailed_route -output_drc $drc_report -verbose 1
 
 check_routed $drc_report $::env(OUTPUT_FAILED)
 check_antennas
