@@ -20,6 +20,17 @@ STAMP = scripts/content_stamp
 -include flow/checks.mk
 -include flow/top_finish.mk
 
+# RAM POWER VIEWS
+# Sign-off reads the RAMs' timing from these copies of the kit's views, whose placeholder power is taken out so
+# that the specification's RAM power, which bf_top.toml adds to each RAM, is the whole of it.
+RAM_MASTERS := fakeregfile_128x64 fakeram_256x64
+RAM_VIEWS := $(foreach ram,$(RAM_MASTERS),$(BUILD)/ram_views/$(ram).lib)
+.PHONY: ram-views
+ram-views: $(RAM_VIEWS)
+$(BUILD)/ram_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/ram_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/ram_power_view.py $< $@
+
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 
 LEVELS := bf_tile bf_top
@@ -30,12 +41,12 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci: bench
 	$(MAKE) --no-print-directory early check-floorplan TILE_VIEW_STAGE=place
 
-bench:
+bench: ram-views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
 
-early: tile-place tile-abstract top-synth
+early: tile-place tile-abstract top-synth ram-views
 	signoff run signoff/bf_tile.toml --early $(BUILD)/bf_tile/4_place.odb
 	signoff run signoff/bf_top.toml --early $(BUILD)/bf_top/1_synth.v
 
@@ -74,7 +85,7 @@ views: tile-finish tile-abstract top-finish $(TOP)/bf_top.lef $(foreach corner,s
 # views and its verdict. The project's own checks then run on the final databases and netlists.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile-finish tile-abstract
+	$(MAKE) --no-print-directory tile-finish tile-abstract ram-views
 	signoff run signoff/bf_tile.toml --out $(BUILD)/signoff/bf_tile
 	$(MAKE) --no-print-directory top-finish
 	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top
