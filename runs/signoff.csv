@@ -13,3 +13,18 @@ bf_tile,setup_slack_ns,0.081328
 bf_tile,synth_cells,27496
 bf_tile,timed_endpoints,8190
 bf_tile,wire_length_um,96636.6
+bf_top,bench_beam_samples_per_kcycle,2000
+bf_top,bench_latency_cycles,21
+bf_top,cell_area_um2,2283.46
+bf_top,core_area_um2,81717.5
+bf_top,die_area_um2,81749.5
+bf_top,excepted_endpoints,688
+bf_top,exceptions,14
+bf_top,hold_slack_ns,0.004417
+bf_top,max_delays_ns,9.7
+bf_top,period_ns,0.9412
+bf_top,power_mw,107.223
+bf_top,setup_slack_ns,0.053475
+bf_top,synth_cells,12198
+bf_top,timed_endpoints,12408
+bf_top,wire_length_um,208095
