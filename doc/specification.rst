@@ -466,8 +466,10 @@ analysis models as three source points 6 um apart.
 The static IR drop of the requirements (3% per rail) is shared between the
 levels, since their drops add: 1.0% inside the tile from its pins and 2.0% in
 the top from the bumps to the tile pins. For IR analysis each delay RAM counts
-1.5 mW and each tap SRAM 1.0 mW. Each tile instance counts with the power of
-its own level's workload run, applied at its supply pins.
+1.5 mW and each tap SRAM 1.0 mW, the whole of their power: the kit's RAM
+views carry placeholder power, which sign-off leaves out. Each tile instance
+counts with the power of its own level's workload run, applied at its supply
+pins.
 
 Timing model
 ------------

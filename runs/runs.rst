@@ -141,13 +141,13 @@ the core.
      - 17,959 cells, 70.7% with macros
    * - top-r2
      - bf_top
-     - 41da96f, tile-r2 views, wider mesh, gate split
-     - ECO detailed route stopped twice (DRT-1231)
-     - +56.9 extracted
+     - 41da96f, tile-r2 views, wider mesh, gate split, full ECO route
+     - GDS, full sign-off: SIGNOFF PASS
+     - +53.5
      - 0
-     - +0.3 extracted
+     - +22.9, FF +4.4
      - none
-     - 0 before the ECO
-     - not finished
+     - 0 router, 0 DRC beyond stock
+     - 17,973 cells, IR 1.62% and 1.71%
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish.
