@@ -243,7 +243,7 @@ project's checks on the same databases (``make checks``) passed: flat setup
 +53.5 ps at SS and hold +4.4 ps at FF; through ``run`` +172.8 ps setup at SS
 and +157.3 ps hold at FF, through ``swap`` +464.6 ps and +69.8 ps; flat
 core_clk skew 73.7 ps at SS and 48.3 ps at FF; SLVT 14.6% of 231,629 cells;
-channels 8.016 um; all 19 scan chains shifted; no control output unknown
+channels 7.968 to 8.016 um; all 19 scan chains shifted; no control output unknown
 after reset.
 
 The picture shows run top-r2's routed top: tiles in blue, delay RAMs in

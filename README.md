@@ -53,7 +53,7 @@ the specified uncertainties.
 | top cells of its own | 17,000 planned | 12,198 synthesized, 17,973 placed | top-r2 |
 | all cells | about 225,000 | 217,225 in all levels (sign-off), 231,629 with taps | top-r2 |
 | tile utilization | 58% | 58.0% placed, 58.4% routed | tile-r2 |
-| channels between tiles | at most 10 um | 8.016 um, tiles snapped to the M5 tracks | top-r2, `make floorplan-top` |
+| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks | top-r2, `make floorplan-top` |
 | SLVT share | at most 32% | 14.6% of 231,629 cells (tile 15.5%, top 3.9%) | `make check-vt` on tile-r2, top-r2 |
 | DRC and LVS | no error beyond a stock block's | both levels pass | tile-r2, top-r2, sign-off |
 | mutants caught | 85% and 70% | top 93.3% and 95% | sign-off mutants |
@@ -66,8 +66,18 @@ Both levels are signed off in the working build: `signoff run` gave SIGNOFF
 PASS on run tile-r2 (28 checks passed, the rest not applicable) and on run
 top-r2 (30 passed; frozen, antenna, rebuilt and record not applicable, the
 last since that run wrote the record), and the project's own checks passed
-on the same databases. A `make signoff THREADS=8` from a clean checkout of
-commit 1d2e594 has been started; its result is not recorded here yet.
+on the same databases.
+
+`make signoff THREADS=8` on a clean checkout (run rel-1) rebuilt both levels
+from the committed files, ECO stage included, and gave SIGNOFF PASS on
+bf_tile (28 passed, record 16 of 16) and on bf_top (31 passed, record 17 of
+17), and then passed every check of `make checks`. Its top figures equal those
+above; its tile figures are within the record's 2% of them (setup +82.4 ps,
+hold +19.0 ps at SS and +6.3 ps at FF, IR 0.39% and 0.43%, 10.28 mW). The checkout was of commit 1d2e594 and was fast-forwarded to commit
+86db094 while the tile's sign-off ran; that commit changed only
+runs/signoff.csv (the bf_top row), signoff/pending and the layout picture,
+which no flow stage reads, so the top's sign-off compared against the
+recorded row.
 
 Closed:
 - The specification, interface document and design review table; the full
