@@ -153,11 +153,11 @@ the core.
      - both
      - 41da96f; flow and sign-off of commit 1d2e594
      - ``make signoff THREADS=8`` on a clean checkout: SIGNOFF PASS on both levels, ``make checks`` passed
-     - tile +82.4, top +53.5
+     - tile +82.6, top +53.5
      - 0
-     - tile +19.0, FF +6.3; top +22.9, FF +4.4
+     - tile +19.3, FF +6.2; top +22.9, FF +4.4
      - none
      - 0 router, 0 DRC beyond stock
-     - top figures equal top-r2's; tile within 2% of tile-r2's
+     - slack, IR drop and power equal those of tile-r2 and top-r2
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish.

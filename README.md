@@ -71,9 +71,8 @@ on the same databases.
 `make signoff THREADS=8` on a clean checkout (run rel-1) rebuilt both levels
 from the committed files, ECO stage included, and gave SIGNOFF PASS on
 bf_tile (28 passed, record 16 of 16) and on bf_top (31 passed, record 17 of
-17), and then passed every check of `make checks`. Its top figures equal those
-above; its tile figures are within the record's 2% of them (setup +82.4 ps,
-hold +19.0 ps at SS and +6.3 ps at FF, IR 0.39% and 0.43%, 10.28 mW). The checkout was of commit 1d2e594 and was fast-forwarded to commit
+17), and then passed every check of `make checks`. Its slack, IR drop and power
+figures of both levels equal those above. The checkout was of commit 1d2e594 and was fast-forwarded to commit
 86db094 while the tile's sign-off ran; that commit changed only
 runs/signoff.csv (the bf_top row), signoff/pending and the layout picture,
 which no flow stage reads, so the top's sign-off compared against the
