@@ -19,6 +19,8 @@ STAMP = scripts/content_stamp
 -include flow/tile_finish.mk
 -include flow/checks.mk
 -include flow/top_finish.mk
+-include flow/handoff.mk
+-include flow/pictures.mk
 
 # RAM POWER VIEWS
 # Sign-off reads the RAMs' timing from these copies of the kit's views, whose placeholder power is taken out so
@@ -61,24 +63,6 @@ floorplan-tile:
 
 floorplan-top:
 	LEVEL=top ODB=$(CHECK_TOP_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-
-# HAND-OFF VIEWS
-# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of both levels, in one folder each.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: views
-views: tile-finish tile-abstract top-finish $(TOP)/bf_top.lef $(foreach corner,ss tt ff,$(TOP)/bf_top_$(corner).lib)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/bf_tile $(HANDOFF)/bf_top
-	for level in bf_tile bf_top; do \
-	  dir=$(BUILD)/$$level; \
-	  cp $$dir/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$dir/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$dir/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$dir/$$level.lef $$dir/$${level}_ss.lib $$dir/$${level}_tt.lib $$dir/$${level}_ff.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
 
 # FULL SIGN-OFF, OUTSIDE CI
 # Each level is rebuilt to GDS, its ECO stage included, and signed off, the tile first since the top reads its

@@ -1,45 +1,331 @@
 Saury-BF integration notes
 ==========================
 
-Saury-BF is delivered as one hard macro, ``bf_top``, with the eight
-``bf_tile`` instances already inside it. Four copies sit on the beamforming
-chip, and the chip's beam combiner adds their beams. These notes are for the
-chip integrator. The ports and registers are specified in the Saury-BF
-interface document.
+Saury-BF is delivered as one hard macro, ``bf_top``, of 431.168 x 189.6 um.
+It holds eight instances of the hardened tile ``bf_tile``, eight delay RAMs
+and two tap RAMs. Four copies sit on the beamforming chip, and the chip's
+beam combiner adds their beams. The ports, ring frames and registers are
+specified in the Saury-BF interface document, whose section Ring holds the
+register map.
 
-Placement and pins
-------------------
-
-- The ADC inputs (``adc_*``), ``core_clk`` and ``core_rst_n`` are on the west
-  edge, with ``core_clk`` on the spine's centre line. The converter
-  receivers are expected right beside that edge: the block budgets 425 ps of
-  input delay from the mean clock arrival at its registers.
-- ``beam_*`` leaves on the east edge with 375 ps of output delay budgeted to
-  the combiner.
-- The ring ports are on the north edge, 5 ns each way at 100 MHz.
-- The scan ports are on the south edge.
-- Signals route up to M7. M8 and M9 carry the supply mesh, which is fed from
-  the chip's bump array on M9.
-
-Clocks and resets
------------------
-
-- ``core_clk`` is 1.0625 GHz, half the ADC sample clock. Every block of the
-  chip must see the same ``adc_phase`` on the same pair, because the fs/4
-  mixers take their sign from it.
-- ``ring_clk`` is 100 MHz and asynchronous to ``core_clk``.
-- Both resets are asynchronous and active low, at least 50 ns long with both
-  clocks running. Either may be asserted alone.
-
-Ring
-----
-
-The blocks of a chip are chained ring_out to ring_in. Each block adds four
-``ring_clk`` cycles of latency to every beat. A frame for the k-th block
-downstream of the controller carries hop count k.
+Figures in these notes come from runs tile-r2 and top-r2 and their sign-off,
+unless another source is named. The corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Hand-off views
 --------------
 
-``make views`` builds, for each level, the GDS, the LEF abstract, the Liberty
-timing views at SS, TT and FF, the netlist, the SPEF and the SDC of each mode.
+``make views`` writes the views of each level into ``build/handoff/bf_tile/``
+and ``build/handoff/bf_top/``, from the finished databases of the build. The
+views described here were built from runs tile-r2 and top-r2. In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 54
+
+   * - view
+     - file
+     - corner
+     - what it rests on
+   * - layout
+     - ``LEVEL.gds``
+     - all
+     - The finished layout with fill. The top's GDS holds the tile's layout.
+       Its RAM cells (``fakeram_256x64``, ``fakeregfile_128x64``) are empty,
+       since the kit has no layout for them, and the memories' own layout
+       must be merged in their place. LVS took the RAMs as black boxes.
+   * - abstract
+     - ``LEVEL.lef``
+     - all
+     - The routed database. The tile has its signal pins on M5 along its
+       south edge, its supply pins on its M6 straps, and obstructions that
+       follow its shapes, so the south third of its M6 is open. The top has
+       its signal pins on M4 (west and east edges) and M5 (north and south),
+       and its supply pins on the M9 straps.
+   * - timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - SS, TT, FF
+     - The routed and extracted database with its clock tree propagated,
+       each corner written on its own. The clock ports are left undriven, so every arc
+       counts from the clock port and holds the block's insertion delay. The
+       RAMs have a typical timing view only, which is used at every corner
+       with a 10% derate, so RAM paths at SS and FF are estimates. The top's
+       views take the tile's views of the same corner. The views carry no
+       power.
+   * - netlist
+     - ``LEVEL.v``
+     - all
+     - The finished netlist, scan chains and ECO cells included, with no
+       supply ports or physical-only cells. The top's netlist instantiates
+       ``bf_tile`` and the RAMs as cells.
+   * - parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - SS, TT, FF
+     - One extraction with the kit's RC rules, written once for each corner.
+       The kit has a single rule set for all corners, so the three files are
+       the same and equal the parasitics that sign-off read.
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - SS, TT, FF
+     - Mode ``func`` at the functional clocks with ``scan_en`` low, and mode
+       ``shift`` with both clocks at 100 MHz and ``scan_en`` high. Both use
+       5% derates and the clock uncertainties of the specification.
+
+Each hand-off SDC is standalone: it reads no other file, and the variable
+``handoff_corner`` (SS, TT or FF) must be set before it is read, since the
+mean register arrival that its budgets count from differs by corner. Every
+port budget counts from that arrival, written into the file as a number for
+each corner (Hand-off constraints record in runs/).
+
+The top's supply grid was signed off for IR drop with the specification's RAM
+power, which the section Supply and IR drop below describes.
+
+Supply and IR drop
+------------------
+
+The requirement allows 3% of static drop on each rail, from the bumps to the
+cells. Since the drops of the two levels add, it is split between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - limit per rail
+     - VDD
+     - VSS
+   * - tile
+     - its M6 supply pins
+     - its cells
+     - 1.0% (7 mV)
+     - 0.38%
+     - 0.43%
+   * - top
+     - the bump points on M9
+     - the tile pins and the spine's cells
+     - 2.0% (14 mV)
+     - 1.62%
+     - 1.71%
+   * - both
+     - the bump points on M9
+     - the tile's cells
+     - 3% (21 mV)
+     - 2.00%
+     - 2.14%
+
+The measured drops are the sign-off figures of tile-r2 and top-r2, and the
+last row is their sum. Both analyses take their sources as ideal supplies at
+0.70 V. Any drop ahead of the bumps (package, bumps and redistribution) is not
+in these figures and must be held by the chip.
+
+The top's analysis counts each tile with the 10.28 mW of the tile's workload
+run (tile-r2) at its supply pins, each delay RAM with 1.5 mW and each tap RAM
+with 1.0 mW. The RAM figures are the specification's and stand for the whole
+RAM power: sign-off reads RAM views with the kit's placeholder power taken
+out. On the workload run at TT the top drew 107.2 mW (top-r2). With the kit's
+placeholder power added (5.85 mW a delay RAM and 2.98 mW a tap RAM), the same
+database read 2.73% on VDD and 2.79% on VSS. Memories that draw more than
+the specification's figures therefore need a new IR analysis of the top, and
+may need a stronger grid over them.
+
+The top's analysis feeds the grid at the bumps below, and the chip's bump map
+must match them. The bumps stand in four rows 47.4 um apart, a quarter of the
+die height. Along each row they follow a 43.2 um pitch, each over the nearest
+M9 strap of its rail (2 um straps, 10.8 um apart for each rail), and the rails
+alternate along every row and column. Each rail has 20 bumps. A 16 um pad is
+modelled as three source points on its strap, at the row's y and 6 um either
+side. ``make power-sources`` writes these points from the top's M9 straps.
+Coordinates are from the block's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - y (um)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - 0 and 2
+     - 23.7 and 118.5
+     - 10.8, 86.4, 172.8, 259.2, 345.6
+     - 48.6, 135.0, 221.4, 307.8, 394.2
+   * - 1 and 3
+     - 71.1 and 165.9
+     - 43.2, 129.6, 216.0, 302.4, 388.8
+     - 5.4, 91.8, 178.2, 264.6, 351.0
+
+Clocks
+------
+
+``core_clk`` runs at 1.0625 GHz (941.2 ps), half the ADC sample clock, and
+``ring_clk`` at 100 MHz, asynchronous to it. The block was closed with a
+``BUFx4_ASAP7_75t_L`` driving each input, the clock ports included, and
+10 fF on every output. The port budgets of the Saury-BF interface (section
+Ports) count from the mean clock arrival at the top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival, core_clk / ring_clk (ps)
+     - port skew, core_clk / ring_clk (ps)
+     - transition at the port, core_clk / ring_clk (ps)
+     - port capacitance, core_clk / ring_clk (fF)
+   * - SS
+     - 362.2 / 136.0
+     - 25.3 / 37.5
+     - 18.7 / 45.1
+     - 3.31 / 12.44
+   * - TT
+     - 279.9 / 102.1
+     - 18.9 / 29.2
+     - 13.2 / 30.5
+     - 3.50 / 12.80
+   * - FF
+     - 233.3 / 84.0
+     - 15.3 / 24.9
+     - 10.4 / 22.1
+     - 3.77 / 13.35
+   * - limit
+     -
+     - 47.1 / 500
+     -
+     -
+
+The arrivals are the sign-off figures ``clock_arrival_core_clk_func_*_ns``
+and ``clock_arrival_ring_clk_func_*_ns`` of top-r2, counted from the clock edge
+at the driver's input. Port skew is the spread of the port registers' clock
+around that mean. The transitions are those of the driver at the port in
+top-r2's sign-off timing, and the capacitances are those of the top's Liberty
+views.
+
+The chip's clock tree must give the converter receivers and the combiner's
+registers their edge at the block's mean register arrival, or the offset comes
+out of the port budgets. Counted from the edges at the ``core_clk`` port, at
+SS an ADC input launched on one edge must reach the pins by 787.2 ps after it
+(362.2 + 425) and hold until 362.2 ps after the next edge. A beam output
+launched on one edge settles by 928.4 ps after it (941.2 + 362.2 - 375) and
+changes no earlier than 362.2 ps after it.
+
+Every ``core_clk`` register of the tiles and the top together lies within
+73.7 ps at SS and 48.3 ps at FF, against the limit of 100 ps (``make
+check-flat-skew`` on top-r2). The top's registers alone spread over 54.8 ps
+and each tile's over 68.6 ps.
+
+The kit limits the clock transition at a register pin to 60 ps at TT. The top
+reached 59.6 ps in top-r2, at ``u_column1.u_a1.q[17]``, and the tile 50.1 ps
+in tile-r2. With so little to spare, the clocks must reach the ports no slower
+than the transitions in the table.
+
+Inside the top each tile's clock pin is driven by a ``BUFx24_ASAP7_75t_L``
+from its column's tap. The tile's registers are clocked 146.6 ps (SS),
+107.6 ps (TT) and 85.2 ps (FF) after the edge at its clock port on average,
+with a port skew of 42.2 ps at SS against 47.1 ps (tile-r2).
+
+Converter inputs of the four blocks
+-----------------------------------
+
+The fs/4 mixers take their sign from ``adc_phase``, the parity of each pair's
+index in the chip's common sample count. Every block must see the same
+``adc_phase`` with the same pair, since a block that sees the opposite phase
+mixes with the opposite sign and its beams subtract in the combiner. The bit
+travels with its pair, so the blocks need no common reset release for it, but
+it is registered with ``adc_data`` and must be timed as the data is.
+
+A block advances only in a cycle in which all eight of its ``adc_valid`` bits
+are high, and its beams leave a fixed number of cycles after their pair
+(Saury-BF interface, section Beam interface). Blocks that take the same pairs
+therefore deliver matching beams in the same cycle. ``adc_swap`` takes effect
+on the first pair taken in its cycle or after it, so it must be strobed at all
+four blocks in the same cycle for their pointing sets to change on the same
+pair.
+
+Resets
+------
+
+``core_rst_n`` (west edge) and ``ring_rst_n`` (north edge) are asynchronous
+and active low. Each must stay low for at least 50 ns with both clocks
+running, and either may be asserted alone. Assertion acts at once, so a glitch
+on either pin resets its domain. Release is synchronized inside, in both
+domains. The block times the pins only with a bound of 9.7 ns from the pin to
+its synchronizers, and the chip's constraints should treat them as
+asynchronous. What each reset clears, and when the block takes pairs and
+beats again, is given in the Saury-BF interface, section Resets.
+
+Ring
+----
+
+The blocks of a chip are chained ``ring_out_*`` to ``ring_in_*``, from the
+controller's output through the four blocks and back to its input, all on one
+``ring_clk``. Every beat leaves a block four ``ring_clk`` cycles after it
+entered, so a frame passes the four blocks in 16 cycles (160 ns) plus the
+chip's wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block, counted from the controller's output
+     - hop count of a request
+   * - first
+     - 0
+   * - second
+     - 1
+   * - third
+     - 2
+   * - fourth
+     - 3
+
+The ring ports have 5 ns each way, counted from the mean ``ring_clk`` arrival
+at the block's registers. Between two blocks the two budgets fill the whole
+period, so a direct connection rests on the margin beyond them. The sign-off
+of top-r2 left 4.50 ns of setup on the ring outputs and 4.01 ns on the ring
+inputs at SS (mode ``shift``, whose ring budgets are those of ``func``), and
+that margin must cover the wire between neighbours and the ``ring_clk`` skew
+between them.
+
+Scan
+----
+
+The block has 19 scan chains, each on one clock. In shift both clocks run at
+100 MHz with ``scan_en`` high, which opens every clock gate. In functional
+use ``scan_en`` must be low. Mode ``func`` gives the scan ports of chains 0
+to 17 a budget of 376 ps each way and chain 18 one of 4 ns, and mode
+``shift`` gives every scan port 4 ns.
+
+======  ============  =============  ========  =====  ===================================================
+chain   scan_in       scan_out       clock     flops  contents
+======  ============  =============  ========  =====  ===================================================
+0       scan_in[0]    scan_out[0]    core_clk    955  ``u_tile0`` chain 0, west half of the tile
+1       scan_in[1]    scan_out[1]    core_clk    956  ``u_tile0`` chain 1, east half of the tile
+2       scan_in[2]    scan_out[2]    core_clk    955  ``u_tile1`` chain 0
+3       scan_in[3]    scan_out[3]    core_clk    956  ``u_tile1`` chain 1
+4       scan_in[4]    scan_out[4]    core_clk    955  ``u_tile2`` chain 0
+5       scan_in[5]    scan_out[5]    core_clk    956  ``u_tile2`` chain 1
+6       scan_in[6]    scan_out[6]    core_clk    955  ``u_tile3`` chain 0
+7       scan_in[7]    scan_out[7]    core_clk    956  ``u_tile3`` chain 1
+8       scan_in[8]    scan_out[8]    core_clk    955  ``u_tile4`` chain 0
+9       scan_in[9]    scan_out[9]    core_clk    956  ``u_tile4`` chain 1
+10      scan_in[10]   scan_out[10]   core_clk    955  ``u_tile5`` chain 0
+11      scan_in[11]   scan_out[11]   core_clk    956  ``u_tile5`` chain 1
+12      scan_in[12]   scan_out[12]   core_clk    955  ``u_tile6`` chain 0
+13      scan_in[13]   scan_out[13]   core_clk    956  ``u_tile6`` chain 1
+14      scan_in[14]   scan_out[14]   core_clk    955  ``u_tile7`` chain 0
+15      scan_in[15]   scan_out[15]   core_clk    956  ``u_tile7`` chain 1
+16      scan_in[16]   scan_out[16]   core_clk   1015  top, west half of the spine, from the ADC port registers
+17      scan_in[17]   scan_out[17]   core_clk   1016  top, east half of the spine, from the output registers
+18      scan_in[18]   scan_out[18]   ring_clk    177  top, ring interface and registers at the spine centre
+======  ============  =============  ========  =====  ===================================================
+
+The lengths are those that ``make check-scan-shift`` traced in the final
+netlists of tile-r2 and top-r2, where every chain was shifted through. Eight
+synchronizer flops of the top have no scan twin in the kit and are left out
+of the chains. A full load takes 1016 shift cycles. Every link runs from a
+flop's QN to the next flop's SI, so a bit leaves a chain of N flops after N
+shifts, inverted when N is odd (chains 0, 2 and so on to 14, 16 and 18).
+
+The placement stage of each level writes the order of every chain, from
+``scan_in`` at position 0, with each flop's location and inversion, to
+``build/bf_tile/reports/4_place_scan_chains.txt`` and
+``build/bf_top/reports/place_scan_chains.txt``. The tile's chains end near
+its pins at the middle of its south edge, and chains 16 and 17 end in the
+middle of the spine.

@@ -334,12 +334,52 @@ the clear of its half of each handshake is a synchronous event for every flop
 that sees it. While either domain is in reset, both halves of every crossing
 are cleared.
 
-A reset clears every register of its domain to zero: pipelines, pointers,
-tokens, active and shadow taps, selects and delays, and sticky status bits.
-SRAM contents are kept, and so is the core's read result register, because a
-core reset can land while a completed read's acknowledge is still crossing to
-the ring domain. The minimum lengths and what each reset alone does at
-the ports are given in the interface document.
+A reset clears every register of its domain to zero, apart from the
+synchronizers and distribution registers that carry the reset itself. It
+does so whether or not the converters are running. ``run`` is low throughout
+a core reset, and every gated register still clears, because the SE of its
+clock gate carries the local reset. In the datapath a core reset clears:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers cleared
+   * - port stage
+     - port registers (P), ``run``, swap strobe and pending flops, valid
+       mismatch flop
+   * - bulk delay (x8)
+     - slot counter and its wrap flag, packing history, B1, B2, shadow and
+       active delay
+   * - DDC (x8)
+     - input register (T1), mixer register (T2) and the 6 pre-adds, the
+       10 imaginary-rail and 5 real-rail history registers, halfband
+       register (T3), DDC output register (T4)
+   * - sample window and FIR (x8)
+     - shift register (T5), select register (T6), product, tap sum and
+       output registers (T7 to T9)
+   * - taps (x8)
+     - shadow and active taps and selects, swap token
+   * - spine
+     - swap token and valid pipelines, A1 to A4, ``beam_valid``, tap bus
+       pipeline
+
+The datapath therefore restarts as if it had been fed zeros. The halfband
+sees zero rail values before slot 0, the sample window holds zero in every
+position that no slot after the reset has reached, and ``beam_data`` is zero
+until the first beam. The active select clears to no sample rather than to
+select 0, and the active taps to zero, so every partial beam is zero until
+the first swap. The delay RAMs keep their contents, but no word written
+before the reset is read as data: delays 0 to 3 read the cleared packing
+history, and a longer delay D gives zero for the first D slots, since the slot
+counter and its wrap flag restart from zero.
+
+The tap SRAMs keep their contents, and so does the core's read result
+register, because a core reset can land while a completed read's acknowledge
+is still crossing to the ring domain. A ring reset clears the beat delay
+line, the frame decoder, the ring registers and the sticky status bits. The
+minimum lengths and what each reset alone does at the ports are given in the
+interface document.
 
 Scan
 ~~~~

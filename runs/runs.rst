@@ -159,5 +159,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - slack, IR drop and power equal those of tile-r2 and top-r2
+   * - top-r3
+     - bf_top
+     - 41da96f, tile-r2 views; RAM macro grids and clock pin slew repair (branch closure-wip, commit 7cd7bcc)
+     - GDS, sign-off without the tile's own: SIGNOFF FAIL (levels, record)
+     - +73.3
+     - 0
+     - +22.8, FF +0.3
+     - none
+     - 0 router, 0 DRC beyond stock
+     - clock pin slew 45.1 ps; IR 1.52% and 1.88% without the tiles' power
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure attempt.

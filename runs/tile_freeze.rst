@@ -108,7 +108,8 @@ fails on the same fault planted in the netlist (fault
 ``clock_gate_closed_in_shift``), but a bench run with ``scan_en`` high is
 still open.
 
-The picture shows the routed tile's logic cells by density and its clock
-buffers and gates in green, with the pins on the south edge:
+The picture is rendered from run tile-r2's GDS (``make pictures``): the
+cells in light blue, the clock root and delay chain in dark green, the rest
+of the clock tree in green and the pins on the south edge:
 
 .. image:: bf_tile_routed.png

@@ -246,8 +246,8 @@ core_clk skew 73.7 ps at SS and 48.3 ps at FF; SLVT 14.6% of 231,629 cells;
 channels 7.968 to 8.016 um; all 19 scan chains shifted; no control output unknown
 after reset.
 
-The picture shows run top-r2's routed top: tiles in blue, delay RAMs in
-orange, tap SRAMs in red, the spine's logic cells by density and the clock
-cells in green.
+The picture is rendered from run top-r2's GDS (``make pictures``): tiles in
+blue, delay RAMs in orange, tap SRAMs in red, the spine's cells in grey and
+the clock trunk and its drivers in green.
 
 .. image:: bf_top_routed.png

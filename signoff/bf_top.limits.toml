@@ -62,3 +62,7 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+[[goal]]
+figure = "die_area_um2"
+max = 81760

@@ -207,6 +207,7 @@ module bf_tb;
   longint expected_edge [$];
   int core_live_edges = 0;
   int core_reset_edges = 0;
+  real core_edge_time = 0.0;
   bit swap_pending = 1'b0;
   bit beam_checking = 1'b0;
   bit record_edges = 1'b0;
@@ -222,6 +223,7 @@ module bf_tb;
 
   always @(posedge core_clk) begin
     core_edge++;
+    core_edge_time = $realtime;
     if (core_rst_n !== 1'b1) begin
       core_live_edges = 0;
       swap_pending = 1'b0;
@@ -505,8 +507,8 @@ module bf_tb;
     id = int'(beat.id);
 
     // The outputs must be clear after the first ring edge that comes a whole period or more after the
-    // fall. An edge in the time step of the fall may or may not see it, and the mutation check's netlist
-    // simulation sets the synchronizer's second stage only at the first edge after a fall between edges.
+    // fall. The RTL clears them one edge earlier, but the mutation check's netlist simulation sets the
+    // synchronizer's second stage only at the first edge after the fall.
     if (ring_rst_n !== 1'b1) begin
       if (ring_checking && ring_edge_time - ring_reset_fall > RING_PERIOD - 0.01
           && {ring_out_valid, ring_out_sof, ring_out_data} !== '0) begin
@@ -558,6 +560,27 @@ module bf_tb;
       else result_kind[id] = RESULT_FORWARDED;
     end
   endfunction
+
+  // RESET PIN TIMING
+  // Reset pins move at least EDGE_GUARD away from every rising edge of either clock. A move in the time
+  // step of an edge may or may not be seen by that edge, depending on the simulator's event order.
+  localparam real EDGE_GUARD = 0.02;
+
+  function automatic bit near_edge(real last_edge, real period);
+    real phase;
+    phase = $realtime - last_edge;
+    return phase < EDGE_GUARD || phase > period - EDGE_GUARD;
+  endfunction
+
+  function automatic bit near_clock_edge();
+    return near_edge(core_edge_time, core_period) || near_edge(ring_edge_time, RING_PERIOD);
+  endfunction
+
+  always @(core_rst_n or ring_rst_n) begin
+    if ($realtime > 0.0 && near_clock_edge()) begin
+      fail($sformatf("reset pin moved within %0.3f ns of a clock edge", EDGE_GUARD));
+    end
+  end
 
   // TAP SRAM MIRROR
   logic [63:0] sram_mirror [2][256];
@@ -847,15 +870,21 @@ module bf_tb;
       end
     endtask
 
+    static task automatic clear_of_edges();
+      while (near_clock_edge()) #(EDGE_GUARD / 2.0);
+    endtask
+
     static task automatic release_core();
       @(negedge core_clk);
       #(core_period / 4.0);
+      clear_of_edges();
       core_rst_n = 1'b1;
     endtask
 
     static task automatic release_ring();
       @(negedge ring_clk);
       #(RING_PERIOD / 4.0);
+      clear_of_edges();
       ring_rst_n = 1'b1;
     endtask
 
@@ -871,14 +900,16 @@ module bf_tb;
       wait_core_seen();
     endtask
 
-    // Reset pulses released away from clock edges
+    // Reset pulses asserted and released away from clock edges
     static task automatic pulse_core_reset(input real length);
+      clear_of_edges();
       core_rst_n = 1'b0;
       #(length);
       release_core();
     endtask
 
     static task automatic pulse_ring_reset(input real length);
+      clear_of_edges();
       ring_rst_n = 1'b0;
       #(length);
       release_ring();
@@ -1526,6 +1557,7 @@ module bf_tb;
       new_word = ~old_word;
       sram_write(1, 230, old_word);
       #(core_period * $urandom_range(0, 99) / 100.0);
+      clear_of_edges();
       core_rst_n = 1'b0;
       #(4 * RING_PERIOD);
       status_expect(CORE_RESET, 1'b1, "core_reset during a core reset");
@@ -1593,6 +1625,7 @@ module bf_tb;
       load_set(0);
       swap_request = 1'b1;
       core_cycles(3);
+      clear_of_edges();
       core_rst_n = 1'b0;
       ring_rst_n = 1'b0;
       #(RESET_MINIMUM);
@@ -1732,12 +1765,12 @@ module bf_tb;
         reg_check(ADDR_WIN_LO, 32'hD00D_0000 + 32'(16 * beat + 11));
       end
 
-      // ring reset falling on a rising ring edge in each beat, so that the next edge must clear the outputs
+      // ring reset falling just after a rising ring edge in each beat, so that the next edge must clear the outputs
       for (int beat = 0; beat < 4; beat++) begin
         for (int n = 0; n < 12; n++) ids[n] = ring_post(OP_WRITE, ADDR_WIN_LO, 32'hD00E_0000 + 32'(16 * beat + n));
         wait (frame_exec_time.exists(ids[1]));
         repeat (beat) @(negedge ring_clk);
-        #(RING_PERIOD / 2.0);
+        #(RING_PERIOD / 2.0 + RING_PERIOD / 10.0);
         pulse_ring_reset(RESET_MINIMUM);
         for (int n = 0; n < 12; n++) begin
           result_e kind;
@@ -1783,6 +1816,8 @@ module bf_tb;
         swap_slot = -1;
       end
 
+      reset_with_converters_stopped();
+
       // beams start again at slot 0 from a zero history, with the first pair at the fifth edge
       load_set(0);
       swap_strobe();
@@ -1806,6 +1841,48 @@ module bf_tb;
       set_flow(FLOW_FULL);
       core_cycles(200);
       flush_beams();
+    endtask
+
+    // Core resets with every adc_valid low from before the fall until well after the release, so that
+    // run stays low and only the reset opens the clock gates. Each reset lands on a full history of
+    // random pairs. The set swapped in at slot 0 reads the youngest window positions on beam 0 and the
+    // oldest on beam 1, where samples left from before the reset would sit. The first round takes a
+    // delay of 3 from the packing registers, which reads all three of them, the second longer ones from
+    // the RAM.
+    static task automatic reset_with_converters_stopped();
+      longint nonzero_before;
+
+      for (int round = 0; round < 2; round++) begin
+        set_flow(FLOW_FULL);
+        core_cycles(600);
+        set_flow(FLOW_STOP);
+        core_cycles(4);
+        pulse_core_reset(RESET_MINIMUM);
+        #(RING_PERIOD);
+        wait_core_seen();
+
+        for (int beam = 0; beam < 2; beam++) begin
+          for (int tile = 0; tile < TILES; tile++) begin
+            for (int k = 0; k < NTAPS; k++) begin
+              plan_real[beam][tile][k] = nonzero_tap();
+              plan_imag[beam][tile][k] = nonzero_tap();
+            end
+            plan_select[beam][tile] = (beam == 0) ? 0 : 11 + tile % 5;
+          end
+        end
+        for (int tile = 0; tile < TILES; tile++) plan_delay[tile] = (round == 0) ? 3 : 4 + 5 * tile;
+        write_set(2);
+        load_set(2);
+
+        nonzero_before = beams_nonzero;
+        swap_slot = 0;
+        set_flow(FLOW_FULL);
+        core_cycles(3 * PIPELINE_SLOTS + 40);
+        swap_slot = -1;
+        if (beams_nonzero - nonzero_before < 40) begin
+          fail($sformatf("%0d non-zero beams after the reset with the converters stopped", beams_nonzero - nonzero_before));
+        end
+      end
     endtask
 
     // SATURATION

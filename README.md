@@ -9,7 +9,7 @@ beams per input are summed into two complex 16-bit beams per cycle. The top
 level, `bf_top`, holds ten SRAMs and eight instances of one hardened tile,
 `bf_tile`.
 
-![bf_top routed (run top-r2): eight tiles (blue), delay RAMs (orange), tap SRAMs (red), the spine's logic cells by density and the clock cells (green)](runs/bf_top_routed.png)
+![bf_top routed (run top-r2), rendered from its GDS: eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
 
 The design is described in `doc/`: the specification, the interface (ports,
 ring frames and registers), the design review table and integration notes.
@@ -32,7 +32,13 @@ route with the flow of commit 4c5eebc and `THREADS=8`, its ECO and finish
 with the flow of commit b6a4cf4 and `THREADS=7`, and its sign-off with the
 configuration of commit 1d2e594; its sign-off figures are the bf_top rows of
 runs/signoff.csv (commit 86db094). SS is 0.63 V and 100 C, with 5% derates and
-the specified uncertainties.
+the specified uncertainties. The RAMs have a typical timing view only, so
+every figure on a RAM path at SS and FF (setup, hold and flat timing at the
+RAM pins) is an estimate.
+
+The flow at this commit is that of the signed-off runs (commit 8002d7c). The
+closure changes of run top-r3 (RAM macro grids, clock pin slew repair) did not
+sign off and are not on main; the record Top closure attempt gives them.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -56,7 +62,7 @@ the specified uncertainties.
 | channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks | top-r2, `make floorplan-top` |
 | SLVT share | at most 32% | 14.6% of 231,629 cells (tile 15.5%, top 3.9%) | `make check-vt` on tile-r2, top-r2 |
 | DRC and LVS | no error beyond a stock block's | both levels pass | tile-r2, top-r2, sign-off |
-| mutants caught | 85% and 70% | top 93.3% and 95% | sign-off mutants |
+| mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | `signoff run --only bench,mutants,coverage` on this commit's bench |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off coverage |
 | scan chains | 19 at the top ports | 19, all flushed | `make check-scan-shift` |
 
@@ -95,7 +101,11 @@ Closed:
   top-r1 (hold at FF, data and clock slew, IR drop) is closed on run top-r2;
   the record Top routing, ECO and finish gives each cause and fix.
 - The hand-off views of both levels (`make views` on runs tile-r2 and
-  top-r2): GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
+  top-r2): GDS, LEF, Liberty per corner, netlist, SPEF per corner and a
+  hand-off SDC of each mode that reads no other file, with the mean register
+  arrival of each corner written in. `make check-handoff` reads them in a
+  clean sta session and gave sign-off's slack to 0.1 ps (record Hand-off
+  constraints).
 - The project's own checks: flat timing and flat core_clk skew across the
   hierarchy, SLVT share, floorplan (tile utilization, channels), the
   four-state simulation after reset and the scan shift through all chains,
@@ -116,15 +126,31 @@ Open and weak points:
   a net it had not touched and, with that net's wire removed, stalled at 87
   markers on clock nets. The stage now routes every net again from the
   guides, which took 25 minutes at `THREADS=7`.
-- Two mutants survive the bench: one is equivalent (a bit of the DDC's
-  saturation compare that cannot change the result), and one sticks a clock
-  gate's test enable at 0, which the specification gives no RTL behaviour to
-  check; the scan shift check catches it in the netlist. The catch of the
-  ring reset mutant rests on an event order within one time step of the
-  mutation harness.
-- The locked limits plan 52,000 tile cells and 34,000 top cells, twice the
-  specification's estimates of 26,000 and 17,000. They are kept as locked
-  and listed in signoff/pending.
+- Mutants that survive the bench (the resets run now has a core reset with
+  every `adc_valid` low throughout, and moves no reset pin within 20 ps of a
+  clock edge):
+  - top: a clock gate's test enable held at 0 on a window select register;
+    its stale value meets taps that the same reset cleared and is overwritten
+    on the first advancing cycle, so no port shows it (the scan shift check
+    catches a stuck test enable in the netlist);
+  - top: a bit of the DDC's saturation compare, which cannot change the
+    result (equivalent);
+  - top: the ring reset synchronizer's mutant, caught before only by a reset
+    edge that fell on a clock edge; with the resets away from the edges the
+    mutation simulation cannot tell it from the design;
+  - tile: a test enable held at 0 on an active tap register, which only meets
+    a cleared select.
+- Release 1.0 has not been made: no clean-checkout run of this commit exists,
+  and the hand-off views of `make views` come from runs tile-r2 and top-r2.
+- Run top-r3 (record Top closure attempt) did not sign off. Its tree stage
+  brought the worst clock pin slew at TT from 59.6 ps to 45.1 ps, but its RAM
+  macro grids made the drop worse beside the RAMs (1.88% on VSS without the
+  tiles' power, 2.55% on the kit's RAM views), and its incremental ECO route
+  took 102 minutes against 32 for the full route. All three stay open, with
+  the hold margin at FF.
+- runs/signoff.csv's bf_tile row was recorded from run tile-r1 (die
+  6,413 um2, before the freeze outline); the README's tile figures are run
+  tile-r2's. The row is to be recorded again from the release run.
 
 ## Tools
 
@@ -140,7 +166,9 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-finish` | the tile's stages, to GDS |
 | `make tile-abstract` | the tile's LEF, Liberty per corner and register latency, from the routed tile |
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | the top's stages, the ECO on the routed database included, to GDS |
-| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF per corner, netlist, hand-off SDC of each mode |
+| `make check-handoff` | the hand-off SDC read with only the hand-off views, at SS and FF |
+| `make pictures` | the layout pictures in runs/, from the routed GDS of both levels |
 | `make checks` | the project's own checks on the final databases |
 | `make signoff` | every level rebuilt from the committed files, `signoff run` on the tile and then the top, then `make checks` |
 | `make ram-views` | copies of the kit's RAM views without their placeholder power, which sign-off reads |
