@@ -22,16 +22,8 @@ STAMP = scripts/content_stamp
 -include flow/handoff.mk
 -include flow/pictures.mk
 
-# RAM POWER VIEWS
-# Sign-off reads the RAMs' timing from these copies of the kit's views, whose placeholder power is taken out so
-# that the specification's RAM power, which bf_top.toml adds to each RAM, is the whole of it.
+# The kit's RAMs that the top instantiates.
 RAM_MASTERS := fakeregfile_128x64 fakeram_256x64
-RAM_VIEWS := $(foreach ram,$(RAM_MASTERS),$(BUILD)/ram_views/$(ram).lib)
-.PHONY: ram-views
-ram-views: $(RAM_VIEWS)
-$(BUILD)/ram_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/ram_power_view.py
-	mkdir -p $(@D)
-	python3 scripts/ram_power_view.py $< $@
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 
@@ -43,12 +35,12 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci: bench
 	$(MAKE) --no-print-directory early check-floorplan TILE_VIEW_STAGE=place
 
-bench: ram-views
+bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
 
-early: tile-place tile-abstract top-synth ram-views
+early: tile-place tile-abstract top-synth
 	signoff run signoff/bf_tile.toml --early $(BUILD)/bf_tile/4_place.odb
 	signoff run signoff/bf_top.toml --early $(BUILD)/bf_top/1_synth.v
 
@@ -69,7 +61,7 @@ floorplan-top:
 # views and its verdict. The project's own checks then run on the final databases and netlists.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile-finish tile-abstract ram-views
+	$(MAKE) --no-print-directory tile-finish tile-abstract
 	signoff run signoff/bf_tile.toml --out $(BUILD)/signoff/bf_tile
 	$(MAKE) --no-print-directory top-finish
 	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top

@@ -492,9 +492,12 @@ Power grid and IR drop
 ----------------------
 
 The tile has M1 and M2 follow-pins, vertical M5 and horizontal M6 straps, and
-its supply pins on M6. The top repeats this in the spine, puts M7 straps over
-everything down to the tiles' and spine's M6, and uses M8 and M9 as the main
-mesh, fed from a bump array on M9 given to IR analysis as source points.
+its supply pins on M6. The top repeats this in the spine with its M5 straps
+at 2.7 um, half the tile's pitch, since the spine's rows end beside the RAMs
+and are fed there from one side only, where the clock trees' root buffers
+sit. It puts M7 straps over everything down to the tiles' and spine's M6, and
+uses M8 and M9 as the main mesh, fed from a bump array on M9 given to IR
+analysis as source points.
 
 The M8 and M9 straps are 2 um wide, the kit's widest, at a pitch of 10.8 um
 for each rail. The bump array has four rows, 47 um apart, with a bump every
@@ -503,11 +506,51 @@ alternate along each row and each column, so that every bump has bumps of the
 other rail beside it. A 16 um pad feeds its strap over 16 um, which IR
 analysis models as three source points 6 um apart.
 
+Each RAM has a macro grid of its own. Its supply pins are M4 rails across its
+width, 0.096 um wide at 0.768 um for each rail (45 a rail on a delay RAM, 56
+on a tap SRAM), and they carry the RAM's current sideways to the M5 straps
+above them. We size that grid on the kit's RAM views, whose placeholder power
+comes on top of the figures below: 7.35 mW (10.5 mA at 0.7 V) for a delay RAM
+and 3.98 mW (5.7 mA) for a tap SRAM. A delay RAM's pin rail then carries
+0.23 mA, or 0.028 mA for each um of its length. On M4 (5.1 ohm for each um of
+a pin) a rail fed from one end over its whole 8.3 um drops j r L^2 / 2 =
+4.9 mV, 0.7% at 0.7 V. That is close to a delay RAM under 0.12 um M5 straps
+at the tile's 5.4 um pitch, which put one or two of each rail over it.
+With straps s um apart the drop is j r s^2 / 8, so 2.016 um gives 0.07 mV.
+Each RAM gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch for each rail
+     - on a delay RAM
+     - on a tap SRAM
+   * - M5, over the M4 pins
+     - 0.216 um
+     - 2.016 um
+     - 4 a rail
+     - 8 a rail
+   * - M7, down to the spine's M6
+     - 0.288 um
+     - 4.032 um
+     - 2 a rail
+     - 4 a rail
+
+A delay RAM's M5 strap takes 2.6 mA and hands it to the spine's M6 straps
+every 5.4 um, so a 5.4 um length of it (2.1 ohm for each um at 0.216 um)
+carries at most 0.44 mA and drops 0.6 mV. The M7 straps join the M6 to the
+M8 mesh over the RAM itself, so that the RAM's current does not run along
+the M6 to the nearest mesh strap.
+
 The static IR drop of the requirements (3% per rail) is shared between the
 levels, since their drops add: 1.0% inside the tile from its pins and 2.0% in
-the top from the bumps to the tile pins. For IR analysis each delay RAM counts
-1.5 mW and each tap SRAM 1.0 mW, the whole of their power: the kit's RAM
-views carry placeholder power, which sign-off leaves out. Each tile instance
+the top from the bumps to the tile pins. A delay RAM is expected to draw
+1.5 mW and a tap SRAM 1.0 mW. IR analysis reads the kit's RAM views as
+installed, whose placeholder power (5.85 mW for each delay RAM and 2.98 mW for
+each tap SRAM at the clock period) comes on top of those figures, so that the
+top's drop and power are conservative. Each tile instance
 counts with the power of its own level's workload run, applied at its supply
 pins.
 

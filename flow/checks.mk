@@ -7,8 +7,8 @@ FLAT_TOP_NETLIST ?= $(BUILD)/bf_top/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/bf_top/final.spef
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks check-vt check-xprop check-scan-shift check-flat-timing check-flat-skew
-checks: check-vt check-xprop check-scan-shift floorplan-tile floorplan-top check-flat-timing check-flat-skew
+.PHONY: checks check-vt check-xprop check-reset-sync check-scan-shift check-flat-timing check-flat-skew
+checks: check-vt check-xprop check-reset-sync check-scan-shift floorplan-tile floorplan-top check-flat-timing check-flat-skew
 
 # SLVT SHARE
 
@@ -22,6 +22,12 @@ check-vt:
 check-xprop:
 	@timeout 600 python3 scripts/check_xprop.py --work $(CHECKS)/xprop \
 	  || { echo "FAIL  check-xprop did not pass"; exit 1; }
+
+# RING RESET SYNCHRONIZER ON THE RTL AND A MUTANT
+
+check-reset-sync:
+	@timeout 900 python3 scripts/check_reset_sync.py --work $(CHECKS)/reset-sync \
+	  || { echo "FAIL  check-reset-sync did not pass"; exit 1; }
 
 # SCAN SHIFT OF ALL CHAINS
 

@@ -23,7 +23,7 @@ bf_top,exceptions,14
 bf_top,hold_slack_ns,0.004417
 bf_top,max_delays_ns,9.7
 bf_top,period_ns,0.9412
-bf_top,power_mw,107.223
+bf_top,power_mw,160.251
 bf_top,setup_slack_ns,0.053475
 bf_top,synth_cells,12198
 bf_top,timed_endpoints,12408

@@ -1,5 +1,5 @@
-Top closure attempt (run top-r3)
-================================
+Top closure
+===========
 
 Run top-r3 took the top from its power grid to sign-off with three changes to
 the flow, kept on branch ``closure-wip`` (commit 7cd7bcc) and not on main, because

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import json
-import subprocess
 import sys
 from pathlib import Path
+
+from check_run import design_files, run_logged
 
 MODELS = ["sim/fakeram_256x64.v", "sim/fakeregfile_128x64.v", "sim/ICGx1_ASAP7_75t_L.v"]
 TESTBENCH = "scripts/check_xprop_tb.v"
@@ -15,16 +15,10 @@ def fail(message):
 
 
 def run(command, log, timeout):
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} took longer than {timeout} s (log {log})")
-    if result.returncode != 0:
-        fail(f"{command[0]} stopped with code {result.returncode} (log {log})")
-    return Path(log).read_text()
+    code, output = run_logged(command, log, timeout, fail)
+    if code != 0:
+        fail(f"{command[0]} stopped with code {code} (log {log})")
+    return output
 
 
 def main():
@@ -35,13 +29,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    try:
-        files = json.loads(Path(args.design).read_text())["files"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read the RTL list from {args.design} ({error})")
-    for path in files + MODELS + [TESTBENCH]:
-        if not Path(path).is_file():
-            fail(f"{path} is missing")
+    files = design_files(args.design, MODELS + [TESTBENCH], fail)
 
     # ELABORATION
     # The tile is elaborated on its own and then stands as a black box in the top, so that the

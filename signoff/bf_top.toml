@@ -15,18 +15,16 @@ sdc = ["constraints/bf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/bf_top.shift.sdc"]
 
-# The RAMs' timing is the kit's typical view. Their power is the specification's (section Power grid and IR
-# drop): the kit's views carry placeholder power, 5.85 mW for each delay RAM and 2.98 mW for each tap RAM at the
-# clock period, so sign-off reads copies without it, which `make ram-views` writes.
+# The RAMs are the kit's, with its views as installed: timing from the typical view only, and power from the
+# views' own tables, to which sign-off adds the specification's 1.5 mW for each delay RAM and 1.0 mW for each
+# tap RAM below.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = { typical = "build/ram_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = { typical = "build/ram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "bf_tile"
@@ -34,8 +32,7 @@ lef = "build/bf_tile/bf_tile.lef"
 gds = "build/bf_tile/final.gds"
 lib = { slow = "build/bf_tile/bf_tile_ss.lib", typical = "build/bf_tile/bf_tile_tt.lib", fast = "build/bf_tile/bf_tile_ff.lib" }
 
-# The specification's RAM power: 1.5 mW for each delay RAM and 1.0 mW for each tap RAM, the whole of it, since
-# the RAM views that sign-off reads carry none.
+# The specification's RAM power (section Power grid and IR drop), which sign-off adds to the kit views' own.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 1.0

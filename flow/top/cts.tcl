@@ -15,13 +15,15 @@ file mkdir $reports
 set_wire_rc -clock -layer M5
 
 
-# Worst rising or falling slew at a pin at one corner, in ps.
-proc pin_slew {pin corner} {
+# Worst rising or falling slew at the sinks of a driver pin's net at one corner, in ps.
+proc sink_slew {driver_pin corner} {
   set scenes [sta::find_scenes $corner]
   set worst 0.0
-  foreach vertex [[get_pins $pin] vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver_pin]]] {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+      }
     }
   }
   return $worst
@@ -179,43 +181,77 @@ check_legal_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# CLOCK GATE SIZES
-# Each gate drives its flops with no buffer below it, so its own drive sets the clock-pin slew. A gate is taken
-# up the ICG sizes until its output slew at TT is below 45 ps, which leaves 15 ps of the kit's 60 ps to the
-# routed wire.
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set resized 0
-for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
-  set stepped 0
-  foreach gate [clock_gate_insts] {
-    regexp {^(ICGx[0-9]+)_(.*)$} [[$gate getMaster] getName] -> size suffix
-    set step [lsearch $gate_sizes $size]
-    if {$step < 0 || $step == [llength $gate_sizes] - 1} continue
-    if {[pin_slew [$gate getName]/GCLK tt] <= 45.0} continue
-    $gate swapMaster [$db findMaster [lindex $gate_sizes [expr {$step + 1}]]_$suffix]
-    incr stepped
-  }
-  if {!$stepped} break
-  incr resized $stepped
-  estimate_parasitics -placement
+# CLOCK PIN SLEW
+# Every clock driver that feeds registers or clock gates is taken up its size ladder until the slew at its sinks
+# at TT is at most 40 ps, and split when the largest size is not enough. Routing added up to 18% to the estimate
+# (59.6 ps at a flop behind an ICGx4 that drove 24 flops), and sign-off allows 60 ps, so 40 ps leaves at least 10%
+# of the limit after routing. The tree's leaf buffers drove up to 16 clock gates over 65 um and reached 73 ps.
+set ::size_ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 }
-puts "clock gates: $resized size steps"
+set ::split_count 0
 
-# A gate that is still above the target at the largest size gets a copy beside it, on the same clock and enables,
-# and the copy takes the half of the flops on the far side of their spread. One such gate, whose 24 flops spread
-# over 54 um, reached 74 ps after routing.
-set split 0
-foreach gate [clock_gate_insts] {
-  if {[pin_slew [$gate getName]/GCLK tt] <= 45.0} continue
-  set gated [[$gate findITerm GCLK] getNet]
+# Only the leaves of the trees are judged: clock gates, and buffers that drive no other buffer. The trunk, the
+# column taps, the tile pin buffers, the delay stages and the trees' inner buffers keep their sizes and their
+# count, since the balance rests on them and their sinks are buffer inputs, not clock pins.
+proc clock_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clk_(trunk|tap|u_tile|delay|gates|flops)_} [$inst getName]]} continue
+    if {[string match ICG* $master]} {
+      lappend drivers [list $inst GCLK]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [is_leaf_net $net $inst]} {
+        lappend drivers [list $inst Y]
+      }
+    }
+  }
+  return $drivers
+}
+
+# A leaf net drives no buffer or inverter.
+proc is_leaf_net {net driver} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $driver || [$iterm getIoType] ne "INPUT"} continue
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The next size of a driver, or an empty string at the top of its ladder.
+proc next_size {master} {
+  if {![regexp {^([A-Z]+x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+    return ""
+  }
+  foreach ladder $::size_ladders {
+    set step [lsearch $ladder $size]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$step + 1}]]_$suffix
+    }
+  }
+  return ""
+}
+
+# A copy of a driver beside it, on the same inputs, takes the half of its sinks on the far side of their spread.
+proc split_clock_driver {inst output} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm $output] getNet]
   set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm getInst] ne $gate && [$iterm getIoType] eq "INPUT"} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm getIoType] eq "INPUT"} {
       lassign [$iterm getAvgXY] -> x y
       lappend sinks [list $x $y $iterm]
     }
   }
-  if {[llength $sinks] < 2} continue
+  if {[llength $sinks] < 2} {
+    return 0
+  }
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -223,30 +259,67 @@ foreach gate [clock_gate_insts] {
   set ordered [lsort -real -index $axis $sinks]
   set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
 
-  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy]
-  lassign [$gate getLocation] x y
-  $copy setOrient [$gate getOrient]
+  incr ::split_count
+  set name [$inst getName]_split$::split_count
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  lassign [$inst getLocation] x y
+  $copy setOrient [$inst getOrient]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  foreach iterm [$gate getITerms] {
+  foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  set copy_net [odb::dbNet_create $block [$gated getName]_copy]
+  set copy_net [odb::dbNet_create $block $name]
   $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
+  [$copy findITerm $output] connect $copy_net
   foreach sink $far {
     set iterm [lindex $sink 2]
     $iterm disconnect
     $iterm connect $copy_net
   }
-  incr split
+  return 1
 }
-puts "clock gates split: $split"
-detailed_placement
+
+proc repair_clock_slew {target} {
+  set db [ord::get_db]
+  set resized 0
+  set split 0
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach driver [clock_drivers] {
+      lassign $driver inst output
+      if {[sink_slew [$inst getName]/$output tt] <= $target} continue
+      set larger [next_size [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        $inst swapMaster [$db findMaster $larger]
+        incr resized
+        incr changed
+      } elseif {[string match ICG* [[$inst getMaster] getName]] || [regexp {^clk(buf|_ram)_} [$inst getName]]} {
+        set done [split_clock_driver $inst $output]
+        incr split $done
+        incr changed $done
+      }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set worst {0.0 none}
+  foreach driver [clock_drivers] {
+    lassign $driver inst output
+    set slew [sink_slew [$inst getName]/$output tt]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew "[$inst getName] ([[$inst getMaster] getName])"]
+    }
+  }
+  puts [format "clock pin slew: %d size steps, %d splits, worst %.1f ps at TT behind %s" $resized $split \
+    {*}$worst]
+}
+
+repair_clock_slew 40.0
 check_legal_placement
-estimate_parasitics -placement
 
 # TILE LATENCY BALANCE
 # The tile's registers are clocked some 130 to 190 ps (SS) after its clock pin, and each column's top registers
@@ -424,6 +497,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
+check_legal_placement
+
+# Timing repair moves cells beside the clock drivers, so the clock pin slew is checked again.
+estimate_parasitics -placement
+repair_clock_slew 40.0
 check_legal_placement
 
 # CHECKS

@@ -36,9 +36,12 @@ the specified uncertainties. The RAMs have a typical timing view only, so
 every figure on a RAM path at SS and FF (setup, hold and flat timing at the
 RAM pins) is an estimate.
 
-The flow at this commit is that of the signed-off runs (commit 8002d7c). The
-closure changes of run top-r3 (RAM macro grids, clock pin slew repair) did not
-sign off and are not on main; the record Top closure attempt gives them.
+The flow at this commit adds the closure changes of the record Top closure:
+RAM macro grids and spine M5 straps at 2.7 um, sign-off on the kit's RAM views
+as installed, clock pin slew repair on the trees' leaves, and the ECO's hold
+margin at 16 ps. Run top-r4 (this flow with the ECO's hold margin at 8 ps)
+passed every sign-off check but the record; the table below still gives runs
+tile-r2 and top-r2 until the release run of this commit.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -112,45 +115,36 @@ Closed:
   each seen to fail on a planted fault.
 
 Open and weak points:
-- The RAMs count the specification's power (1.5 mW a delay RAM, 1.0 mW a tap
-  RAM). The kit's RAM views carry placeholder power (5.85 mW and 2.98 mW at
-  the clock period), which sign-off would add to those figures; it reads
-  copies without it (`make ram-views`). With the placeholder power the top's
-  drop was 2.73% and 2.79%, since each delay RAM takes its supply from one
-  0.12 um M5 strap of each rail: a RAM that draws more than the
-  specification's figure needs more M5 straps over it.
-- The top's margins are thin in places: clock pin slew at TT is 59.6 ps
-  against 60 ps, and hold at FF +4.4 ps. A run with another thread count
-  routes differently and can move them.
-- The ECO's first detailed route, on the old wires, stopped with DRT-1231 on
-  a net it had not touched and, with that net's wire removed, stalled at 87
-  markers on clock nets. The stage now routes every net again from the
-  guides, which took 25 minutes at `THREADS=7`.
-- Mutants that survive the bench (the resets run now has a core reset with
-  every `adc_valid` low throughout, and moves no reset pin within 20 ps of a
-  clock edge):
+- The ECO stage still detail-routes every net again from the guides. An
+  incremental route that kept the other wires reached no marker on a copy of
+  run top-r2 with 273 nets cleared, but took 102 minutes against 32 for the
+  full route (record Top closure), so a metal-only ECO after release has no
+  quick route yet.
+- The full route moves hold by up to 8 ps after the ECO's repair, which is
+  why the ECO repairs hold to 16 ps. Run top-r4, repaired to 8 ps, ended at
+  +0.2 ps at FF on a delay RAM's write data; the RAMs' timing is the kit's
+  typical view, so that figure is an estimate.
+- The top's IR drop on the kit's installed RAM views is 1.89% on VDD (run
+  top-r4) against 2.0%, at the clock trees' root buffers beside the west tap
+  RAM; the views' placeholder power (5.85 mW a delay RAM and 2.98 mW a tap
+  RAM) stands on top of the specification's figures.
+- Mutants that survive the bench:
+  - top: the ring reset synchronizer's second stage left without its reset.
+    The sign-off command's mutation simulation (its Yosys netlist in
+    Verilator) never updates the asynchronous set net of that stage, so the
+    unmutated design already clears the ring one edge late there, and a case
+    that catches the mutant fails the design in that simulation. The
+    `ring_reset_edge` run catches it in a plain simulation of the RTL, and
+    `make check-reset-sync` runs it on the RTL and on a copy with that reset
+    removed; the run is left out of sign-off's run list.
   - top: a clock gate's test enable held at 0 on a window select register;
     its stale value meets taps that the same reset cleared and is overwritten
     on the first advancing cycle, so no port shows it (the scan shift check
     catches a stuck test enable in the netlist);
   - top: a bit of the DDC's saturation compare, which cannot change the
     result (equivalent);
-  - top: the ring reset synchronizer's mutant, caught before only by a reset
-    edge that fell on a clock edge; with the resets away from the edges the
-    mutation simulation cannot tell it from the design;
   - tile: a test enable held at 0 on an active tap register, which only meets
     a cleared select.
-- Release 1.0 has not been made: no clean-checkout run of this commit exists,
-  and the hand-off views of `make views` come from runs tile-r2 and top-r2.
-- Run top-r3 (record Top closure attempt) did not sign off. Its tree stage
-  brought the worst clock pin slew at TT from 59.6 ps to 45.1 ps, but its RAM
-  macro grids made the drop worse beside the RAMs (1.88% on VSS without the
-  tiles' power, 2.55% on the kit's RAM views), and its incremental ECO route
-  took 102 minutes against 32 for the full route. All three stay open, with
-  the hold margin at FF.
-- runs/signoff.csv's bf_tile row was recorded from run tile-r1 (die
-  6,413 um2, before the freeze outline); the README's tile figures are run
-  tile-r2's. The row is to be recorded again from the release run.
 
 ## Tools
 
@@ -169,9 +163,8 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF per corner, netlist, hand-off SDC of each mode |
 | `make check-handoff` | the hand-off SDC read with only the hand-off views, at SS and FF |
 | `make pictures` | the layout pictures in runs/, from the routed GDS of both levels |
-| `make checks` | the project's own checks on the final databases |
+| `make checks` | the project's own checks on the final databases and the RTL |
 | `make signoff` | every level rebuilt from the committed files, `signoff run` on the tile and then the top, then `make checks` |
-| `make ram-views` | copies of the kit's RAM views without their placeholder power, which sign-off reads |
 | `make power-sources` | `signoff/bf_top.power.toml`, the bump array's IR source points, from the top's M9 straps |
 
 A stage is redone when the content of its inputs changes. The figures above
