@@ -169,5 +169,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - clock pin slew 45.1 ps; IR 1.52% and 1.88% without the tiles' power
+   * - top-r4
+     - bf_top
+     - 41da96f, tile-r2 views; flow of commit 99efa42 with the ECO's hold margin at 8 ps
+     - GDS, sign-off: SIGNOFF FAIL (record: power with the kit's RAM views), every other check passed
+     - +59.0
+     - 0
+     - +19.6, FF +0.2
+     - none
+     - 0 router, 0 DRC beyond stock
+     - clock pin slew 47.6 ps; IR 1.89% and 1.72% on the kit's RAM views
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure attempt.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure.

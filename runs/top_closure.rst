@@ -1,73 +1,145 @@
 Top closure
 ===========
 
-Run top-r3 took the top from its power grid to sign-off with three changes to
-the flow, kept on branch ``closure-wip`` (commit 7cd7bcc) and not on main, because
-the run did not sign off. The tile was that of run tile-r2, and the ECO stage
-still routed every net again from the guides. ``THREADS=8`` throughout.
+Three runs of the top closed the weak points of run top-r2: its RAM supply,
+its clock pin slew margin and its hold margin at FF. Each took the tile of run
+tile-r2 and started at the top's power grid, with ``THREADS=8``. Run top-r3
+carried the first grid and tree changes (commit 7cd7bcc, not on main), run
+top-r4 the fixes below (commit 99efa42 with the ECO's hold margin at 8 ps),
+and the release run rel-2 the flow of commit 99efa42 as it stands.
 
-Changes
--------
+RAM supply
+----------
 
-- RAM macro grids: each RAM got its own M5 straps (0.216 um, 2.016 um for
-  each rail, four a rail on a delay RAM and eight on a tap SRAM) and M7
-  straps (0.288 um at 4.032 um) down to the spine's M6 and up to the M8
-  mesh, in place of the spine's 0.12 um M5 straps at 5.4 um, which put one
-  or two of each rail over a delay RAM.
-- Clock pin slew in the tree stage: every clock gate and every leaf buffer
-  of the register trees is taken up its size ladder until the estimated slew
-  at its sinks at TT is at most 40 ps, and split when the largest size is not
-  enough; the check is repeated after timing repair.
-- ECO detailed route kept the routed wires (tried on a copy of run top-r2's
-  routed database, see below).
+Each RAM takes its supply from M4 pin rails across its width (45 a rail on a
+delay RAM, 56 on a tap SRAM). Under the spine's 0.12 um M5 straps at 5.4 um,
+one or two straps of each rail crossed a delay RAM, and with the kit's RAM
+views the drop reached 2.73% and 2.79% there (run top-r2). Run top-r3 gave
+every RAM a macro grid of its own, M5 straps of 0.216 um at 2.016 um (four a
+rail on a delay RAM, eight on a tap SRAM) and M7 straps of 0.288 um at
+4.032 um down to the spine's M6, sized in the specification (Power grid and
+IR drop). The RAMs were then well fed, but the worst drop did not move: it was
+on the M1 and M2 rails at the end of the rows beside the west tap RAM, at
+x = 187.9 um, where the roots of the register and clock gate trees sit. Those
+rows end against the RAM's halo and are fed from one side only, by a spine
+strap 4 um away.
 
-Results
--------
-
-The top's sign-off read a build in which the tile had no sign-off of its own,
-so ``levels`` failed and the tiles' power (8 x 10.28 mW) was missing from
-power and IR drop. Those two figures are therefore low, and the run does not
-count as signed off.
+We rebuilt the grid on run top-r3's placed and clocked database with each
+candidate and solved both rails with sign-off's own IR script and settings
+(its bump source points, layer resistances and cell powers, the tiles at
+10.28 mW each). Keeping the spine's straps up to the RAM edge (no halo on the
+RAM grid) changed little. Halving the spine's M5 pitch to 2.7 um put a strap
+1.4 um from those row ends:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - top-r2 (signed off)
+   * - spine M5 pitch, top-r3 database
+     - VDD / VSS, specification's RAM power
+     - VDD / VSS, kit's RAM views
+   * - 5.4 um, RAM grid halo 2 um
+     - 1.76% / 1.88%
+     - 2.65% / 2.55%
+   * - 5.4 um, RAM grid halo 0
+     - 1.69% / 1.87%
+     - not run
+   * - 2.7 um
+     - 1.00% / 0.95%
+     - 1.83% / 1.57%
+
+Global routing of run top-r4 with the denser M5 had no overflow, and its
+detailed route ended with no marker. Since the top met 2.0% on the kit's RAM
+views as installed, sign-off now reads those views, and the derived views
+without their placeholder power are gone. The drop and power below include
+the views' placeholder power, 5.85 mW for each delay RAM and 2.98 mW for each
+tap RAM, on top of the specification's 1.5 mW and 1.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-r2
+     - top-r4
+   * - drop VDD / VSS, kit's RAM views
+     - 2.73% / 2.79%
+     - 1.89% / 1.72%
+   * - worst point, kit's RAM views
+     - a delay RAM's supply
+     - VDD at ``clkbuf_1_1__f_clk_gates_1`` (188.24, 96.39) um, beside the
+       west tap RAM; VSS at the pin of ``u_tile3`` (377.26, 152.09) um
+   * - drop VDD / VSS, specification's RAM power
+     - 1.62% / 1.71%
+     - 1.41% / 1.55%
+   * - worst point, specification's RAM power
+     - a clock buffer of the spine
+     - the supply pins of ``u_tile7`` (VDD) and ``u_tile3`` (VSS)
+   * - power on the workload run at TT
+     - 107.2 mW, specification's RAM power
+     - 160.3 mW, kit's RAM views (107 mW with the specification's)
+
+The top-r4 figures on the specification's RAM power come from
+``signoff run --only power,ir`` on the same build with the derived RAM views,
+run once for this record.
+
+Clock pin slew
+--------------
+
+Run top-r2 passed clock pin slew at TT with 59.6 ps against 60 ps, at
+``u_column1.u_a1.q[17]`` behind an ICGx4 that drove 24 flops. The leaf
+buffers of the clock gates' tree (BUFx12f, 14 and 16 gates over 45 and 65 um)
+reached 73.3 and 65.6 ps at the gates' clock inputs before that run's gate
+sizing. The tree stage now takes every clock gate and every leaf buffer (one
+that drives no buffer or inverter) up its size ladder (ICGx1 to ICGx5, BUFx4
+to BUFx24) until the estimated slew at its sinks at TT is at most 40 ps, and
+splits it in two by the spread of its sinks when the largest size is not
+enough. The check runs again after timing repair. Routing added up to 19% to
+the estimate. In run top-r3 the rule also judged the trees' inner buffers and
+split their roots several times; from run top-r4 on it judges leaves only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst clock pin at TT
+     - its driver
+   * - top-r2
+     - 59.6 ps, ``u_column1.u_a1.q[17]``
+     - ICGx4, 24 flops
+   * - top-r3
+     - 45.1 ps, ``u_pair1.u_a2.q[21]``
+     - ICGx5, 24 flops
+   * - top-r4
+     - 47.6 ps, ``u_delay1.u_history.q[3]``
+     - ICGx4 ``u_delay1.u_history.group[0].u_gate.u_icg``, 24 flops
+
+Sign-off judges clock pin slew at TT. The tile's worst is 50.1 ps (run
+tile-r2), so both levels are at least 10% below the 60 ps limit.
+
+Hold at FF
+----------
+
+Run top-r4 signed off every check except the record (its power had moved with
+the RAM views), with hold at FF of +0.2 ps at a delay RAM's write data
+(``u_delay6.u_history.q[40]`` to ``u_delay6.u_sram.u_ram/wdata_in[40]``). The
+ECO had repaired hold to +8.1 ps on the routed wires, and its full detailed
+route then moved the clock and data wires of those paths. Run top-r2's ECO,
+with the same margin, ended at +4.4 ps. The ECO now repairs hold to 16 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack (ps)
+     - top-r2
      - top-r3
-   * - setup at SS / TT / FF (ps)
+     - top-r4
+   * - setup SS / TT / FF
      - +53.5 / +177.8 / +245.3
      - +73.3 / +194.7 / +258.0
-   * - hold at SS / TT / FF (ps)
+     - +59.0 / +186.9 / +251.7
+   * - hold SS / TT / FF
      - +22.9 / +13.8 / +4.4
      - +22.8 / +11.9 / +0.3
-   * - worst clock pin slew at TT (ps)
-     - 59.6, ``u_column1.u_a1.q[17]``, behind an ICGx4 with 24 flops
-     - 45.1, ``u_pair1.u_a2.q[21]``, behind an ICGx5 with 24 flops
-   * - IR drop VDD / VSS, RAM power of the specification
-     - 1.62% / 1.71%, tiles counted
-     - 1.52% / 1.88%, tiles not counted
-   * - IR drop VDD / VSS, kit's RAM views
-     - 2.73% / 2.79%, tiles counted
-     - 2.40% / 2.55%, tiles not counted
-   * - worst IR point
-     - a clock buffer of the spine
-     - ``clkbuf_1_1__f_clk_gates_1_split19`` at (187.92, 96.12) um, beside
-       the west tap SRAM
-
-Before the tree's fix, the worst clock pins were behind two leaf buffers of
-the clock gates' tree (BUFx12f, 14 and 16 gates over 45 and 65 um, 73.3 and
-65.6 ps at the gates' clock inputs) and behind ICGx4 gates with 24 flops
-(59.6 ps). After it, every clock pin at TT was at most 45.1 ps on the routed
-top, 25% below the 60 ps limit. The repair also split the root buffers of the
-register trees several times, because their long nets were over the target
-too; the rule should judge only leaf nets.
-
-The drop got worse next to the RAMs, although the RAMs themselves are now
-well fed. pdngen takes the spine's M5 straps out over each RAM and its 2 um
-halo, and removed the M2 to M5 vias at the halo edges (17 PDN-0195 warnings),
-so the cells beside a RAM lost their nearest M5 strap. The next grid keeps the
-spine's straps up to the RAM edge, or adds straps in the halo.
+     - +19.6 / +11.4 / +0.2
 
 Incremental ECO route
 ---------------------
@@ -106,5 +178,6 @@ the whole die; a routing box limited to the cleared nets is the next step.
 Not run
 -------
 
-The tile's sign-off in the top-r3 build, the top's flat checks, DRC beyond
-sign-off's own run, the release run and ``make views`` on run top-r3.
+The top-r4 build was not taken through ``make checks`` or ``make views``; the
+release run rel-2 was. The incremental ECO route was tried on a copy of run
+top-r2 only.
