@@ -21,14 +21,13 @@ foreach scene {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
 
 # REPAIR
-# The nets that the ECO routes again come out up to 9% slower in slew than their estimate, and the full detailed
-# route below moves hold by up to 8 ps (run top-r4: +0.2 ps at FF at a delay RAM's write data after repair to
-# 8 ps), so the margins cover that.
+# The nets that the ECO routes again come out up to 9% slower in slew and a few ps different in hold than their
+# estimate, so the margins cover that. With 5% and 4 ps, two slews and one hold path still failed after routing.
 set before [instance_masters]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 2 -repair_tns 100
-repair_timing -hold -hold_margin 16 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 eco_legalize_and_unroute $before
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
