@@ -172,12 +172,22 @@ the core.
    * - top-r4
      - bf_top
      - 41da96f, tile-r2 views; flow of commit 99efa42 with the ECO's hold margin at 8 ps
-     - GDS, sign-off: SIGNOFF FAIL (record: power with the kit's RAM views), every other check passed
+     - GDS, sign-off: SIGNOFF FAIL (record: power with the kit's RAM views), every other check passed; again with ``--record``: SIGNOFF PASS, ``make checks`` passed
      - +59.0
      - 0
      - +19.6, FF +0.2
      - none
      - 0 router, 0 DRC beyond stock
      - clock pin slew 47.6 ps; IR 1.89% and 1.72% on the kit's RAM views
+   * - rel-2
+     - both
+     - 41da96f; flow and sign-off of commit 99efa42 (ECO hold margin 16 ps)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS, top SIGNOFF FAIL (electrical, record)
+     - tile +82.6, top +49.9
+     - 0
+     - tile +19.3, FF +6.2; top +21.3, FF +0.7
+     - none
+     - 0 router, 0 DRC beyond stock
+     - data slew 337.2 ps at SS (limit 320); cell area +3.7%; 124 minutes
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release run rel-2.

@@ -1,30 +1,30 @@
 name,figure,value
 bf_tile,bench_beam_samples_per_kcycle,2000
 bf_tile,bench_latency_cycles,21
-bf_tile,cell_area_um2,3547.18
-bf_tile,core_area_um2,6061.55
-bf_tile,die_area_um2,6413.33
+bf_tile,cell_area_um2,3549.25
+bf_tile,core_area_um2,6115.67
+bf_tile,die_area_um2,6466.52
 bf_tile,excepted_endpoints,0
 bf_tile,exceptions,2
-bf_tile,hold_slack_ns,0.006202
+bf_tile,hold_slack_ns,0.006209
 bf_tile,period_ns,0.9412
-bf_tile,power_mw,10.2793
-bf_tile,setup_slack_ns,0.081328
+bf_tile,power_mw,10.279
+bf_tile,setup_slack_ns,0.082587
 bf_tile,synth_cells,27496
 bf_tile,timed_endpoints,8190
-bf_tile,wire_length_um,96636.6
+bf_tile,wire_length_um,95687.8
 bf_top,bench_beam_samples_per_kcycle,2000
 bf_top,bench_latency_cycles,21
-bf_top,cell_area_um2,2283.46
+bf_top,cell_area_um2,2311.51
 bf_top,core_area_um2,81717.5
 bf_top,die_area_um2,81749.5
 bf_top,excepted_endpoints,688
 bf_top,exceptions,14
-bf_top,hold_slack_ns,0.004417
+bf_top,hold_slack_ns,0.000195
 bf_top,max_delays_ns,9.7
 bf_top,period_ns,0.9412
 bf_top,power_mw,160.251
-bf_top,setup_slack_ns,0.053475
+bf_top,setup_slack_ns,0.05901
 bf_top,synth_cells,12198
-bf_top,timed_endpoints,12408
-bf_top,wire_length_um,208095
+bf_top,timed_endpoints,12438
+bf_top,wire_length_um,209020

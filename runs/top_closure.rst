@@ -5,8 +5,8 @@ Three runs of the top closed the weak points of run top-r2: its RAM supply,
 its clock pin slew margin and its hold margin at FF. Each took the tile of run
 tile-r2 and started at the top's power grid, with ``THREADS=8``. Run top-r3
 carried the first grid and tree changes (commit 7cd7bcc, not on main), run
-top-r4 the fixes below (commit 99efa42 with the ECO's hold margin at 8 ps),
-and the release run rel-2 the flow of commit 99efa42 as it stands.
+top-r4 the fixes below (the flow of commit e52f033), and the clean-checkout
+run rel-2 the same flow with the ECO's hold margin at 16 ps (commit 99efa42).
 
 RAM supply
 ----------
@@ -123,7 +123,13 @@ the RAM views), with hold at FF of +0.2 ps at a delay RAM's write data
 (``u_delay6.u_history.q[40]`` to ``u_delay6.u_sram.u_ram/wdata_in[40]``). The
 ECO had repaired hold to +8.1 ps on the routed wires, and its full detailed
 route then moved the clock and data wires of those paths. Run top-r2's ECO,
-with the same margin, ended at +4.4 ps. The ECO now repairs hold to 16 ps.
+with the same margin, ended at +4.4 ps. Run rel-2 repaired hold to 16 ps: it
+put in 871 hold buffers, ended at +0.7 ps on the same kind of path, broke one
+data slew at SS and grew the cell area 3.7% (record Release run rel-2). The
+write-data paths of the delay RAMs lose about as much in the full route as
+the ECO gives them, so the margin went back to 8 ps and the cause stays open.
+The sign-off of top-r4, repeated with ``--record`` once runs/signoff.csv held
+the power of the kit's RAM views, gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +184,6 @@ the whole die; a routing box limited to the cleared nets is the next step.
 Not run
 -------
 
-The top-r4 build was not taken through ``make checks`` or ``make views``; the
-release run rel-2 was. The incremental ECO route was tried on a copy of run
+``make checks`` and ``make views`` ran on the top-r4 build; ``signoff run
+--release`` did not. The incremental ECO route was tried on a copy of run
 top-r2 only.

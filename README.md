@@ -9,7 +9,7 @@ beams per input are summed into two complex 16-bit beams per cycle. The top
 level, `bf_top`, holds ten SRAMs and eight instances of one hardened tile,
 `bf_tile`.
 
-![bf_top routed (run top-r2), rendered from its GDS: eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
+![bf_top routed (run top-r4), rendered from its GDS: eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
 
 The design is described in `doc/`: the specification, the interface (ports,
 ring frames and registers), the design review table and integration notes.
@@ -26,66 +26,67 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run tile-r2 (flow of commit 5472054) and run top-r2, and
-from their `signoff run`. Run top-r2 ran the top's stages to the detailed
-route with the flow of commit 4c5eebc and `THREADS=8`, its ECO and finish
-with the flow of commit b6a4cf4 and `THREADS=7`, and its sign-off with the
-configuration of commit 1d2e594; its sign-off figures are the bf_top rows of
-runs/signoff.csv (commit 86db094). SS is 0.63 V and 100 C, with 5% derates and
-the specified uncertainties. The RAMs have a typical timing view only, so
-every figure on a RAM path at SS and FF (setup, hold and flat timing at the
-RAM pins) is an estimate.
-
-The flow at this commit adds the closure changes of the record Top closure:
-RAM macro grids and spine M5 straps at 2.7 um, sign-off on the kit's RAM views
-as installed, clock pin slew repair on the trees' leaves, and the ECO's hold
-margin at 16 ps. Run top-r4 (this flow with the ECO's hold margin at 8 ps)
-passed every sign-off check but the record; the table below still gives runs
-tile-r2 and top-r2 until the release run of this commit.
+Figures come from run tile-r2 and run top-r4 and from their `signoff run`.
+Run tile-r2 is the tile of the flow at this commit: the clean-checkout run
+rel-2 rebuilt it with equal figures, and its row in runs/signoff.csv was
+recorded from rel-2. Run top-r4 ran the top from its power grid to GDS with
+the flow files of commit e52f033 (the flow at this commit) and `THREADS=8`,
+on the tile of tile-r2; its sign-off with `--record` wrote the bf_top row. SS is 0.63 V and 100 C, with 5% derates and the specified
+uncertainties. The RAMs have a typical timing view only, so every figure on a
+RAM path at SS and FF (setup, hold and flat timing at the RAM pins) is an
+estimate. The top's IR drop and power include the placeholder power of the
+kit's RAM views (5.85 mW a delay RAM and 2.98 mW a tap RAM) on top of the
+specification's 1.5 mW and 1.0 mW.
 
 | target | required | measured | source |
 |---|---|---|---|
-| tile setup at SS | 941.2 ps period | +82.6 ps, TNS 0 | tile-r2, sign-off |
-| tile hold | SS and FF | +19.3 ps at SS, +6.2 ps at FF | tile-r2, sign-off |
-| top setup at SS | 941.2 ps period | +53.5 ps, TNS 0 | top-r2, sign-off |
-| top hold | SS and FF | +22.9 ps at SS, +4.4 ps at FF | top-r2, sign-off |
-| flat timing, SS | tiles and top together | setup +53.5 ps, hold +19.4 ps | top-r2, `make check-flat-timing` |
-| flat timing, FF | tiles and top together | setup +245.3 ps, hold +4.4 ps | top-r2, `make check-flat-timing` |
-| stall enables, flat | slack through `run` and `swap` | `run` +172.8 ps setup at SS, +157.3 ps hold at FF; `swap` +464.6 ps and +69.8 ps | top-r2, `make check-flat-timing` |
-| core_clk skew, tiles and top | at most 100 ps | 73.7 ps at SS, 48.3 ps at FF | top-r2, `make check-flat-skew` |
-| clock pin slew at TT | at most 60 ps | tile 50.1 ps; top 59.6 ps | tile-r2, top-r2, sign-off |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.38% (VDD), 0.43% (VSS); top 1.62% and 1.71% | tile-r2, top-r2, sign-off |
-| power on the workload run, TT | | tile 10.28 mW; top 107.2 mW with the tiles and the RAMs at the specification's figures | tile-r2, top-r2, sign-off |
+| tile setup | 941.2 ps period | +82.6 ps at SS, TNS 0; +267.0 at TT, +329.4 at FF | tile-r2, sign-off |
+| tile hold | SS and FF | +19.3 ps at SS, +12.7 at TT, +6.2 at FF | tile-r2, sign-off |
+| top setup | 941.2 ps period | +59.0 ps at SS, TNS 0; +186.9 at TT, +251.7 at FF | top-r4, sign-off |
+| top hold | SS and FF | +19.6 ps at SS, +11.4 at TT, +0.2 at FF | top-r4, sign-off |
+| flat timing, SS | tiles and top together | setup +59.0 ps, hold +19.4 ps | top-r4, `make check-flat-timing` |
+| flat timing, FF | tiles and top together | setup +251.7 ps, hold +0.2 ps | top-r4, `make check-flat-timing` |
+| stall enables, flat | slack through `run` and `swap` | `run` +136.9 ps setup at SS, +167.2 ps hold at FF; `swap` +461.2 ps and +66.3 ps | top-r4, `make check-flat-timing` |
+| core_clk skew, tiles and top | at most 100 ps | 75.0 ps at SS, 50.5 ps at FF | top-r4, `make check-flat-skew` |
+| clock pin slew at TT | at most 60 ps, 54 ps held | tile 50.1 ps; top 47.6 ps | tile-r2, top-r4, sign-off |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.38% (VDD), 0.43% (VSS); top 1.89% and 1.72% | tile-r2, top-r4, sign-off |
+| power on the workload run, TT | | tile 10.28 mW; top 160.3 mW with the tiles and the kit's RAM views | tile-r2, top-r4, sign-off |
 | throughput | 2 beam samples a cycle | 2000 per 1000 cycles | bench run workload |
 | latency at zero delay | at most 22 cycles | 21 | bench run latency |
 | tile cells | 26,000 planned | 27,496 synthesized (NTAPS 5) | tile-r2 |
-| top cells of its own | 17,000 planned | 12,198 synthesized, 17,973 placed | top-r2 |
-| all cells | about 225,000 | 217,225 in all levels (sign-off), 231,629 with taps | top-r2 |
+| top cells of its own | 17,000 planned | 12,198 synthesized, 18,281 placed | top-r4 |
+| all cells | about 225,000 | 217,225 in all levels (sign-off), 231,937 with taps | top-r4 |
 | tile utilization | 58% | 58.0% placed, 58.4% routed | tile-r2 |
-| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks | top-r2, `make floorplan-top` |
-| SLVT share | at most 32% | 14.6% of 231,629 cells (tile 15.5%, top 3.9%) | `make check-vt` on tile-r2, top-r2 |
-| DRC and LVS | no error beyond a stock block's | both levels pass | tile-r2, top-r2, sign-off |
-| mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | `signoff run --only bench,mutants,coverage` on this commit's bench |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off coverage |
-| scan chains | 19 at the top ports | 19, all flushed | `make check-scan-shift` |
+| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks | top-r4, `make floorplan-top` |
+| SLVT share | at most 32% | 14.6% of 231,937 cells (tile 15.5%, top 3.8%) | `make check-vt` on tile-r2, top-r4 |
+| DRC and LVS | no error beyond a stock block's | both levels pass | tile-r2, top-r4, sign-off |
+| mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | sign-off of top-r4 and rel-2 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off |
+| scan chains | 19 at the top ports | 19, all flushed | top-r4, `make check-scan-shift` |
+
+## Release 1.0
+
+Release 1.0 has not been made. Run rel-2, `make signoff THREADS=8` on a clean
+checkout of commit 99efa42, signed off the tile (SIGNOFF PASS, 35.7 minutes
+with its sign-off) and failed the top's sign-off after 88 minutes on two
+checks (record Release run rel-2):
+
+- electrical: one data slew at SS, 337.2 ps at `place4645/Y` against 320 ps;
+- record: the cell area, 2,368 um2 against the recorded 2,283.5 um2.
+
+Both came from the ECO's hold margin of 16 ps in that commit, which added 871
+hold buffers and still left +0.7 ps at FF. The margin is back at 8 ps, the
+flow of run top-r4, which passed every check on the same tile. `make checks`
+and `make views` ran on runs tile-r2 and top-r4; `signoff run --release` has not
+been run. Release 1.0 needs a clean-checkout run of this commit.
 
 ## Status
 
-Both levels are signed off in the working build: `signoff run` gave SIGNOFF
-PASS on run tile-r2 (28 checks passed, the rest not applicable) and on run
-top-r2 (30 passed; frozen, antenna, rebuilt and record not applicable, the
-last since that run wrote the record), and the project's own checks passed
-on the same databases.
-
-`make signoff THREADS=8` on a clean checkout (run rel-1) rebuilt both levels
-from the committed files, ECO stage included, and gave SIGNOFF PASS on
-bf_tile (28 passed, record 16 of 16) and on bf_top (31 passed, record 17 of
-17), and then passed every check of `make checks`. Its slack, IR drop and power
-figures of both levels equal those above. The checkout was of commit 1d2e594 and was fast-forwarded to commit
-86db094 while the tile's sign-off ran; that commit changed only
-runs/signoff.csv (the bf_top row), signoff/pending and the layout picture,
-which no flow stage reads, so the top's sign-off compared against the
-recorded row.
+Both levels are signed off in the working build with the flow at this commit:
+`signoff run` gave SIGNOFF PASS on run tile-r2 (29 checks passed, the rest
+not applicable; the same in run rel-2) and on run top-r4 (with `--record`:
+30 passed; frozen, antenna and rebuilt not applicable, and record, which that run wrote), and every check of `make checks` passed on the same databases.
+No clean-checkout run of this commit exists.
 
 Closed:
 - The specification, interface document and design review table; the full
@@ -100,34 +101,43 @@ Closed:
   with a tap per column balanced to the tile's own latency, each RAM on its
   own clock buffer, routing with no marker, a scripted ECO on the routed
   database (hold and repair buffers, then a full detailed route from the
-  updated guides), fill and a GDS merged with the tile's. Every miss of run
-  top-r1 (hold at FF, data and clock slew, IR drop) is closed on run top-r2;
-  the record Top routing, ECO and finish gives each cause and fix.
+  updated guides), fill and a GDS merged with the tile's.
+- RAM supply: each RAM has its own M5 and M7 straps, and the spine's M5
+  straps stand at 2.7 um, so the top meets 2.0% with the kit's RAM views as
+  installed (1.89% and 1.72%, against 2.73% and 2.79% in run top-r2), and
+  sign-off reads those views (record Top closure).
+- Clock pin slew: the tree stage sizes and splits the trees' leaves to 40 ps
+  estimated; the worst pin at TT is 47.6 ps in the top (59.6 ps in top-r2)
+  and 50.1 ps in the tile, both at least 10% under 60 ps.
 - The hand-off views of both levels (`make views` on runs tile-r2 and
-  top-r2): GDS, LEF, Liberty per corner, netlist, SPEF per corner and a
+  top-r4): GDS, LEF, Liberty per corner, netlist, SPEF per corner and a
   hand-off SDC of each mode that reads no other file, with the mean register
-  arrival of each corner written in. `make check-handoff` reads them in a
-  clean sta session and gave sign-off's slack to 0.1 ps (record Hand-off
-  constraints).
+  arrival of each corner written in (record Hand-off constraints, whose
+  figures are from tile-r2 and top-r2).
 - The project's own checks: flat timing and flat core_clk skew across the
   hierarchy, SLVT share, floorplan (tile utilization, channels), the
-  four-state simulation after reset and the scan shift through all chains,
-  each seen to fail on a planted fault.
+  four-state simulation after reset, the ring reset synchronizer on the RTL
+  and a mutant of it, and the scan shift through all chains, each seen to
+  fail on a planted fault.
 
 Open and weak points:
+- Release 1.0 (above).
+- Hold at FF is +0.2 ps in the top, at a delay RAM's write data
+  (`u_delay6.u_history.q[40]` to `u_delay6.u_sram.u_ram/wdata_in[40]`). The
+  ECO repairs hold to 8 ps on the routed wires, and the full detailed route
+  takes it back to about zero on those paths; at 16 ps (rel-2) it still
+  ended at +0.7 ps. The cause is not found, and the RAMs' typical-only view
+  makes the figure an estimate. Another thread count or route can move it.
+- The top's worst data slew at SS is 310.2 ps at `place4645/Y` against
+  320 ps (top-r4); rel-2 reached 337.2 ps there.
 - The ECO stage still detail-routes every net again from the guides. An
   incremental route that kept the other wires reached no marker on a copy of
   run top-r2 with 273 nets cleared, but took 102 minutes against 32 for the
   full route (record Top closure), so a metal-only ECO after release has no
   quick route yet.
-- The full route moves hold by up to 8 ps after the ECO's repair, which is
-  why the ECO repairs hold to 16 ps. Run top-r4, repaired to 8 ps, ended at
-  +0.2 ps at FF on a delay RAM's write data; the RAMs' timing is the kit's
-  typical view, so that figure is an estimate.
-- The top's IR drop on the kit's installed RAM views is 1.89% on VDD (run
-  top-r4) against 2.0%, at the clock trees' root buffers beside the west tap
-  RAM; the views' placeholder power (5.85 mW a delay RAM and 2.98 mW a tap
-  RAM) stands on top of the specification's figures.
+- The top's IR drop on the kit's RAM views is 1.89% on VDD against 2.0%, at
+  the clock trees' root buffers beside the west tap RAM; with the
+  specification's RAM power alone it is 1.41% and 1.55% (top-r4).
 - Mutants that survive the bench:
   - top: the ring reset synchronizer's second stage left without its reset.
     The sign-off command's mutation simulation (its Yosys netlist in
