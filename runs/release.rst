@@ -85,3 +85,9 @@ The ECO's hold margin went back to 8 ps (commit e52f033), which is the flow
 of run top-r4. Its sign-off was then repeated with ``--record`` on the same
 top-r4 build, and the table of targets gives those figures. Release 1.0 needs
 a clean-checkout run of that flow.
+
+``signoff run --release`` then ran on that working build (tile of run tile-r2,
+top of run top-r4): SIGNOFF PASS on bf_tile (29 passed; frozen, macros,
+antenna, rebuilt and levels not applicable) and on bf_top (31 passed, record
+17 of 17; frozen, antenna and rebuilt not applicable). That build is not a
+clean checkout, so it does not stand in for the release run.

@@ -77,8 +77,11 @@ checks (record Release run rel-2):
 Both came from the ECO's hold margin of 16 ps in that commit, which added 871
 hold buffers and still left +0.7 ps at FF. The margin is back at 8 ps, the
 flow of run top-r4, which passed every check on the same tile. `make checks`
-and `make views` ran on runs tile-r2 and top-r4; `signoff run --release` has not
-been run. Release 1.0 needs a clean-checkout run of this commit.
+and `make views` ran on runs tile-r2 and top-r4, and `signoff run --release`
+on that build gave SIGNOFF PASS on bf_tile (29 passed) and on bf_top (31
+passed, record 17 of 17). That build was made stage by stage, not from a
+clean checkout, so release 1.0 still needs a clean-checkout run of this
+commit.
 
 ## Status
 
