@@ -142,6 +142,23 @@ proc rename_clashing_nets {} {
   puts "nets renamed for a name clash: $clashes"
 }
 
+# A session that reads parasitics from SPEF first checks that no net shares its name with an instance. The SPEF
+# name map then holds that name twice, the reader takes the net's nodes for the instance's pins (STA-1652), and
+# the net is timed with no wire at all.
+proc check_unique_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets share a name with an instance, so their parasitics would not read back:\
+      [lrange $clashes 0 4]"
+  }
+}
+
 # FINAL VIEWS
 # The database, DEF, netlist without physical cells, and the GDS. The stream takes the platform's layer map from a
 # run-time copy of its KLayout technology, whose LEF paths count from the DEF's folder. The kit's cells and any

@@ -110,6 +110,12 @@ detailed_route -output_drc $drc_report -verbose 1
 check_routed $drc_report $::env(OUTPUT_FAILED)
 check_antennas
 report_design_area
+
+# NET NAMES
+# The tree's buffers and their nets share names (clk_trunk_entry and 68 more in run top-r4). Their parasitics
+# would not read back in the ECO, which then timed those clock nets as bare pins: the RAMs' clocks came 70 ps
+# early there, and hold repair worked on the wrong paths. The names are made unique before anything is written.
+rename_clashing_nets
 write_db $::env(OUTPUT)
 
 # EXTRACTION

@@ -5,6 +5,7 @@ source flow/top/views.tcl
 # misses a larger driver or a buffer. Only the new and resized cells move, the global route is redone only for
 # the nets they touch, and the detailed route is redone in full.
 open_top_stage
+check_unique_names
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(INPUT_SPEF)
 }

@@ -125,12 +125,15 @@ Closed:
 
 Open and weak points:
 - Release 1.0 (above).
-- Hold at FF is +0.2 ps in the top, at a delay RAM's write data
-  (`u_delay6.u_history.q[40]` to `u_delay6.u_sram.u_ram/wdata_in[40]`). The
-  ECO repairs hold to 8 ps on the routed wires, and the full detailed route
-  takes it back to about zero on those paths; at 16 ps (rel-2) it still
-  ended at +0.7 ps. The cause is not found, and the RAMs' typical-only view
-  makes the figure an estimate. Another thread count or route can move it.
+- Hold at FF is +0.2 ps in the top (top-r4), at a delay RAM's write data
+  (`u_delay6.u_history.q[40]` to `u_delay6.u_sram.u_ram/wdata_in[40]`). Cause:
+  69 clock nets of the routed top shared their names with their buffers, so
+  the ECO's session read no parasitics for them (STA-1652) and timed the
+  RAMs' clocks about 70 ps early; it repaired hold on the wrong paths. The
+  route stages of both levels now rename such nets before they write the
+  database and SPEF, and the ECO and the tile's hold repair stop on a clash
+  (`check_unique_names`). No run of this flow has finished yet. The figure
+  is an estimate: the RAMs' timing view is typical only.
 - The top's worst data slew at SS is 310.2 ps at `place4645/Y` against
   320 ps (top-r4); rel-2 reached 337.2 ps there.
 - The ECO stage still detail-routes every net again from the guides. An
