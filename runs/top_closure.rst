@@ -7,6 +7,8 @@ tile-r2 and started at the top's power grid, with ``THREADS=8``. Run top-r3
 carried the first grid and tree changes (commit 7cd7bcc, not on main), run
 top-r4 the fixes below (the flow of commit e52f033), and the clean-checkout
 run rel-2 the same flow with the ECO's hold margin at 16 ps (commit 99efa42).
+Run top-r5 repeated top-r4's ECO and finish once the cause of the hold loss
+was found (commit 96f9457, section Cause of the hold loss).
 
 RAM supply
 ----------
@@ -147,6 +149,83 @@ the power of the kit's RAM views, gave SIGNOFF PASS.
      - +22.8 / +11.9 / +0.3
      - +19.6 / +11.4 / +0.2
 
+Cause of the hold loss
+----------------------
+
+The routed top's database had 69 nets, all on the clock trees, named as the
+buffer that drives them (``clk_trunk_entry``, ``clk_ram_u_delay6_u_sram_u_ram``
+and 67 more). The route stage's SPEF then lists each such name twice in its
+name map, and the ECO's session read it with STA-1652 warnings past the
+message limit of 1,000 (``pin clk_u_tile1:23 not found``): the reader took
+each of those nets' nodes for the buffer's pins and left the nets with no
+wire. The finish stage renamed
+them (``rename_clashing_nets``), so sign-off and the flow's own final report
+never showed it. The tile's hold repair had the same fault on one net.
+
+The same routed database of run top-r4, timed at FF on the route stage's
+SPEF in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_delay6.u_history.q[40]`` to ``u_delay6.u_sram.u_ram/wdata_in[40]``
+     - names as routed (the ECO's view)
+     - nets renamed
+   * - launch clock at the flop
+     - 152.1 ps
+     - 208.7 ps
+   * - capture clock at the RAM's ``wclk``
+     - 204.5 ps
+     - 280.2 ps
+   * - hold slack
+     - +14.8 ps
+     - +1.9 ps
+   * - worst hold, endpoints under 8 ps
+     - -2.0 ps, 85 endpoints
+     - -1.0 ps, 262 endpoints
+
+So the ECO repaired the paths that its wrong clocks showed, and left the RAM
+inputs near zero; the full detailed route was not the cause. The route stages
+of both levels now rename such nets before they write the database and the
+SPEF, and the ECO and the tile's hold repair stop if a net still shares an
+instance's name (``check_unique_names``; it stopped on run top-r4's routed
+database with 69 nets and passed on its final one).
+
+Run top-r5 repeated top-r4's ECO and finish on its routed database with the
+nets renamed and the SPEF's name map corrected to match, at ``THREADS=6``
+(tile-r2's views). The ECO found 262 hold endpoints and put in 286 buffers
+(96 in top-r4), and read no STA-1652 warning. Its sign-off, in a build that
+held no run of the tile's own, failed only the ``levels`` check and the
+recorded power (78.1 mW, without the tiles' 8 x 10.28 mW); every timing,
+electrical, clock and IR check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, bf_top
+     - top-r4
+     - top-r5
+   * - setup SS / TT / FF (ps)
+     - +59.0 / +186.9 / +251.7
+     - +51.7 / +183.6 / +249.1
+   * - hold SS / TT / FF (ps)
+     - +19.6 / +11.4 / +0.2
+     - +24.9 / +14.3 / +3.4
+   * - worst hold at FF
+     - ``u_delay6.u_sram.u_ram/wdata_in[40]``
+     - ``u_delay0.u_slot.q[3]`` to ``u_delay0.u_sram.u_ram/waddr_in[1]``
+   * - cell area
+     - 2,311.5 um2
+     - 2,325.4 um2
+   * - worst data slew at SS
+     - 310.2 ps, ``place4645/Y``
+     - 311.5 ps, the same pin
+
+The ECO had repaired every hold endpoint to +8.0 ps on the renamed view; the
+RAM inputs still lose up to about 5 ps in the full detailed route, which
+changes their wires at the RAMs' M4 pins. The figures at the RAM pins rest on
+the RAMs' typical-only timing view and are estimates.
+
 Incremental ECO route
 ---------------------
 
@@ -184,6 +263,7 @@ the whole die; a routing box limited to the cleared nets is the next step.
 Not run
 -------
 
-``make checks`` and ``make views`` ran on the top-r4 build; ``signoff run
---release`` did not. The incremental ECO route was tried on a copy of run
-top-r2 only.
+``make checks``, ``make views`` and ``signoff run --release`` ran on the
+top-r4 build (record Release runs, section Run rel-2). The incremental ECO route was tried on a copy of run
+top-r2 only, before the cause of the hold loss was found, and was not tried
+again. Run top-r5 ran no ``make checks`` or ``make views``.

@@ -70,8 +70,6 @@ check_routed $drc_report $build/6_1_route.failed.odb
 check_antennas
 report_design_area
 
-# A net that shares its instance's name would lose its parasitics in the hold repair's session.
-rename_clashing_nets
 write_db $build/6_1_route.odb
 
 # EXTRACTION

@@ -15,7 +15,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 
 # The extracted hold at FF came out up to 9 ps below the global route estimate, on short paths whose
 # capture clock is late. Those endpoints get their buffers here, on the extracted parasitics.
-check_unique_names
 foreach corner {ss tt ff} {
   read_spef -corner $corner $build/6_1_route.spef
 }

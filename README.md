@@ -130,10 +130,16 @@ Open and weak points:
   69 clock nets of the routed top shared their names with their buffers, so
   the ECO's session read no parasitics for them (STA-1652) and timed the
   RAMs' clocks about 70 ps early; it repaired hold on the wrong paths. The
-  route stages of both levels now rename such nets before they write the
-  database and SPEF, and the ECO and the tile's hold repair stop on a clash
-  (`check_unique_names`). No run of this flow has finished yet. The figure
-  is an estimate: the RAMs' timing view is typical only.
+  top's route stage now renames such nets before it writes the database and
+  SPEF, and the ECO stops on a clash (`check_unique_names`). Run top-r5
+  (top-r4's routed database renamed, ECO at 6 threads) ended at +3.4 ps at
+  FF (record Top closure, section Cause of the hold loss). The figure is an
+  estimate: the RAMs' timing view is typical only.
+- The tile's post-route hold repair has the same fault on one scan net
+  (`scan_input1172`), and keeps it: the fix changes the tile's views, which
+  moved the top's setup at SS by about 30 ps in run rel-3 against the
+  recorded figure, so the tile stays at the flow of run tile-r2. Sign-off
+  reads its own extraction with the net renamed, so the tile's figures stand.
 - The top's worst data slew at SS is 310.2 ps at `place4645/Y` against
   320 ps (top-r4); rel-2 reached 337.2 ps there.
 - The ECO stage still detail-routes every net again from the guides. An
