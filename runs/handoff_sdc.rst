@@ -17,6 +17,9 @@ was signed off with. The sign-off figures below are those of
 ``build/signoff/bf_top/report.json`` (run top-r2). Every input that the top's
 report hashes matches the files read here, and so does every one of the
 tile's except the model package and the testbench, which no timing reads.
+The table of results below was made again on the release run rel-4: ``make
+views`` and then ``make check-handoff`` on its build, against the sign-off
+of that run.
 
 Budget form
 -----------
@@ -156,7 +159,7 @@ left without parasitics, a register clock pin gets no rising edge, a setup
 or hold report has no timed path, or a slack is negative. A crash or a
 time-out (600 s) also fails.
 
-.. list-table:: Worst slack in ps, hand-off SDC beside sign-off (runs tile-r2 and top-r2)
+.. list-table:: Worst slack in ps, hand-off SDC beside sign-off (release run rel-4)
    :header-rows: 1
 
    * - level
@@ -179,21 +182,21 @@ time-out (600 s) also fails.
      - +6.2 (+6.2)
    * - bf_top
      - func
-     - +53.5 (+53.5)
-     - +22.9 (+22.9)
-     - +245.3 (+245.3)
-     - +4.4 (+4.4)
+     - +51.7 (+51.7)
+     - +24.9 (+24.9)
+     - +249.1 (+249.1)
+     - +3.4 (+3.4)
    * - bf_top
      - shift
-     - +4012.9 (+4012.9)
-     - +22.9 (+22.9)
-     - +4317.7 (+4317.7)
-     - +4.4 (+4.4)
+     - +4041.5 (+4041.5)
+     - +24.9 (+24.9)
+     - +4339.7 (+4339.7)
+     - +3.4 (+3.4)
 
 Sign-off's figures are in parentheses. TNS is 0 in every case. The worst
 paths are sign-off's, for example ``adc_valid[1]`` to ``u_port.run`` for the
-top's setup at SS and ``u_delay7.u_slot.q[1]`` to the RAM's ``wen_in`` for
-its hold at FF. The one difference, 0.1 ps on the tile's shift setup at SS,
+top's setup at FF and ``u_delay0.u_slot.q[3]`` to the RAM's ``waddr_in[1]``
+for its hold at FF. The one difference, 0.1 ps on the tile's shift setup at SS,
 comes from the arrivals being written to 0.1 ps.
 
 The check failed as intended on three bad inputs:

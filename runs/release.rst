@@ -1,5 +1,138 @@
-Release run rel-2
-=================
+Release runs
+============
+
+Each release run is ``make signoff THREADS=8`` on a clean checkout of one
+commit, with an empty build folder and nothing moved in the checkout during
+the run.
+
+Run rel-4
+---------
+
+Run rel-4 is release 1.0: ``make signoff THREADS=8`` on a clean checkout of
+commit 7a2f7ea. The tile's flow is that of run tile-r2; the top's is that of
+run top-r4 with the route stage's rename of the 69 clock nets and the ECO's
+name check (record Top closure, section Cause of the hold loss). Run rel-3
+ran beside it at a lower priority for its first 53 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 32.5 min (synthesis to abstract and views)
+     - 8.4 min
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 71.7 min (synthesis to finish)
+     - 22.9 min
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 147 minutes, ``make checks`` (11.5 min) included, which passed
+every check: SLVT share 14.5% of 232,127 cells; the four-state simulation
+after reset; the ring reset synchronizer (passes on the RTL, catches stage2
+left unreset); the scan shift through all 19 chains; both floorplans; flat
+timing at SS (setup +51.7 ps, hold +19.4 ps) and FF (setup +249.1 ps, hold
++3.4 ps), with ``run`` at +135.8 ps setup (SS) and +166.4 ps hold (FF) and
+``swap`` at +454.7 ps and +68.0 ps; flat core_clk skew 77.8 ps at SS and
+52.5 ps at FF over 17,323 registers.
+
+The tile's figures equal run tile-r2's in every recorded figure. The top
+reached its ECO with the same routed database as run top-r4 (clock nets
+renamed), and its ECO found the same 262 hold endpoints and put in the same
+286 buffers as run top-r5. Its sign-off figures equal top-r5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bf_tile
+     - bf_top
+   * - setup SS / TT / FF, func (ps)
+     - +82.6 / +267.0 / +329.4
+     - +51.7 / +183.6 / +249.1
+   * - hold SS / TT / FF, func and shift (ps)
+     - +19.3 / +12.7 / +6.2
+     - +24.9 / +14.3 / +3.4
+   * - worst hold at FF
+     - ``beam_taps[0].u_taps.word1_tap.u_shadow_tap.q[2]`` to ``active_tap[4]`` SI
+     - ``u_delay0.u_slot.q[3]`` to ``u_delay0.u_sram.u_ram/waddr_in[1]`` (an estimate)
+   * - clock pin slew at TT
+     - 50.1 ps
+     - 47.5 ps, ``u_delay1.u_history.q[3]``
+   * - drop VDD / VSS
+     - 0.38% / 0.43%
+     - 1.89% / 1.72% (kit's RAM views)
+   * - power at TT, workload run
+     - 10.28 mW
+     - 160.3 mW with the tiles
+   * - cells placed, cell area
+     - 26,707, 3,549.3 um2
+     - 18,471, 2,325.4 um2
+   * - worst data slew at SS
+     - 218.0 ps, ``_48947_/B``
+     - 311.5 ps, ``place4645/Y``
+
+After the run, on its build: ``make views THREADS=4`` built both hand-offs
+(``HANDOFF_TILE_RUN=rel-4 HANDOFF_TOP_RUN=rel-4``), ``make check-handoff``
+passed (record Hand-off constraints), and ``signoff run --release`` gave
+SIGNOFF PASS on bf_tile (29 passed, record 16 of 16) and on bf_top (31
+passed, record 17 of 17), each with its own ``--out``. ``signoff run
+--record`` on each level wrote both rows of runs/signoff.csv. ``make
+pictures`` drew the layout pictures in runs/.
+
+Run rel-3
+---------
+
+Run rel-3 ran the flow of commit 96f9457: the route stages of both levels
+renamed the nets that share a buffer's name before writing the database and
+SPEF (record Top closure, section Cause of the hold loss). It took 152
+minutes, beside other runs for most of that time. The tile's route stage
+renamed one scan net (``scan_input1172``), and the tile's views moved a
+little (setup at TT +267.4 ps against +267.0 in tile-r2); the tile's sign-off
+gave SIGNOFF PASS (29 passed). The top was synthesized and placed again on
+those views and came out different from run top-r4 from the start. Its ECO
+read no STA-1652 warning, found 149 hold endpoints and put in 179 buffers,
+and the flow's final report read +6.4 ps of hold. The top's sign-off failed
+two checks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 175.48 ps (at most 60), u_delay0.u_shadow_delay.q[2]$_DFF_P_/CLK; 9 of 2216 pins over
+   FAIL  record       15 of 17 items passed
+           fail excepted_endpoints: 692, recorded as 688 (within 0.02)
+           fail setup_slack_ns: 0.028005, recorded as 0.05901 (within 0.0188)
+
+- Clock pin slew: the tree stage's slew repair ended at 101.6 ps estimated
+  behind the ICGx5 ``u_delay0.u_shadow_delay.group[0].u_gate.u_icg`` after
+  its eight rounds, and the stage went on. A split copies a clock gate and
+  moves the far half of its sinks to the copy, but the copy stands beside
+  the original: the copy ``..._split12_split17`` at (164, 102) um drove one
+  flop at (54, 99) um over 30 fF of wire. The stage reported its worst pin
+  and went on. The tree stage run again on rel-3's placement with each copy
+  placed at the centre of its sinks moved the miss upstream: 107.4 ps
+  estimated behind the leaf buffer ``clkbuf_2_1__f_clk_gates_1`` (BUFx24),
+  whose net then reached the scattered copies. That change is not in the
+  flow. The stage now stops when the worst pin is over 46 ps estimated
+  (routing added up to 18%, and 54 ps is the 10% margin). Run on rel-3's
+  placement it stopped with 101.6 ps; run top-r4's tree ended at 39.7 ps,
+  which passes it. That stop came after commit 7a2f7ea.
+- Record: setup at SS was +28.0 ps against the recorded +59.0 ps of top-r4,
+  more than 2% of the period away, and the exception count covered 692
+  endpoints against 688 in the recorded netlist.
+- Hold: +19.3 ps at SS, +11.0 at TT and +3.9 at FF, each at the ring input
+  ``ring_in_valid``; power 160.4 mW; drop 1.88% (VDD) and 1.72% (VSS) on the
+  kit's RAM views; worst data slew at SS 306.0 ps.
+
+Since the tile's fix alone moved the top's figures past the record, the tile
+went back to the flow of run tile-r2 (commit 7a2f7ea), with the top's rename
+and the ECO's name check kept.
+
+Run rel-2
+---------
 
 Run rel-2 was the attempt at release 1.0: ``make signoff THREADS=8`` on a clean
 checkout of commit 99efa42, with an empty build folder and nothing moved in
@@ -28,8 +161,8 @@ The whole run took 124 minutes. The tile's figures equal those of run tile-r2
 in every recorded figure (setup +82.6 ps at SS, hold +6.2 ps at FF, drop
 0.38% and 0.43%, 10.28 mW).
 
-Failures of the top
--------------------
+Failures of the top in rel-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's flow differed from run top-r4 only in the ECO's hold margin, raised
 from 8 to 16 ps after top-r4 had ended at +0.2 ps at FF. The ECO then put in

@@ -189,5 +189,35 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - data slew 337.2 ps at SS (limit 320); cell area +3.7%; 124 minutes
+   * - top-r5
+     - bf_top
+     - 41da96f, tile-r2 views; top-r4's routed database with 69 clock nets renamed, ECO and finish of commit 96f9457 at ``THREADS=6``
+     - GDS, sign-off in a build with no tile run: every timing, electrical, clock and IR check passed; levels and record (power without the tiles) failed
+     - +51.7
+     - 0
+     - +24.9, FF +3.4
+     - none
+     - 0 router, 0 DRC beyond stock
+     - ECO: 262 hold endpoints, 286 buffers, no STA-1652
+   * - rel-3
+     - both
+     - 41da96f; flow and sign-off of commit 96f9457 (nets renamed in both route stages)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS, top SIGNOFF FAIL (clocks, record)
+     - tile +82.6, top +28.0
+     - 0
+     - tile +19.3, FF +6.2; top +19.3, FF +3.9
+     - none
+     - 0 router, 0 DRC beyond stock
+     - clock pin slew 175.5 ps at TT behind a split clock gate; 152 minutes beside other runs
+   * - rel-4
+     - both
+     - 41da96f; flow and sign-off of commit 7a2f7ea (release 1.0)
+     - ``make signoff THREADS=8`` on a clean checkout: SIGNOFF PASS on both levels, ``make checks`` passed
+     - tile +82.6, top +51.7
+     - 0
+     - tile +19.3, FF +6.2; top +24.9, FF +3.4
+     - none
+     - 0 router, 0 DRC beyond stock
+     - clock pin slew 47.5 ps; IR 1.89% and 1.72%; 160.3 mW
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release run rel-2.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs.

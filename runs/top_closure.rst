@@ -127,7 +127,7 @@ ECO had repaired hold to +8.1 ps on the routed wires, and its full detailed
 route then moved the clock and data wires of those paths. Run top-r2's ECO,
 with the same margin, ended at +4.4 ps. Run rel-2 repaired hold to 16 ps: it
 put in 871 hold buffers, ended at +0.7 ps on the same kind of path, broke one
-data slew at SS and grew the cell area 3.7% (record Release run rel-2). The
+data slew at SS and grew the cell area 3.7% (record Release runs, section Run rel-2). The
 write-data paths of the delay RAMs lose about as much in the full route as
 the ECO gives them, so the margin went back to 8 ps and the cause stays open.
 The sign-off of top-r4, repeated with ``--record`` once runs/signoff.csv held

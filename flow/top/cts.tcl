@@ -316,6 +316,10 @@ proc repair_clock_slew {target} {
   }
   puts [format "clock pin slew: %d size steps, %d splits, worst %.1f ps at TT behind %s" $resized $split \
     {*}$worst]
+  # Routing adds up to 18%, so a pin above 46 ps here could pass the 54 ps that the 10% margin allows.
+  if {[lindex $worst 0] > 46.0} {
+    error [format "clock pin slew of %.1f ps at TT behind %s is over 46 ps after the repair" {*}$worst]
+  }
 }
 
 repair_clock_slew 40.0
