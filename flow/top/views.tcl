@@ -122,3 +122,73 @@ proc check_macros {} {
 proc check_top_constraints {} {
   check_constraints {core_rst_n ring_rst_n}
 }
+
+# WIRE ACCOUNTING
+# A net's wire as the sorted set of its segments and vias, so that two encodings of one geometry compare equal.
+proc wire_signature {wire} {
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        lappend items [list $layer {*}[lsort [list $previous $point]]]
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list via [[$decoder getTechVia] getName] $previous]
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend items [list via [[$decoder getVia] getName] $previous]
+      set layer [[[$decoder getVia] getTopLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend items [list patch $layer $previous]
+    }
+    set op [$decoder next]
+  }
+  return [lsort -unique $items]
+}
+
+# Every signal and clock net's wire signature, or "none" for a net without a wire.
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    dict set signatures [$net getName] [expr {$wire eq "NULL" ? "none" : [wire_signature $wire]}]
+  }
+  return $signatures
+}
+
+# After a route that kept the other wires: the nets it routed that had no wire, and the kept wires that it changed.
+proc report_rerouted_nets {before} {
+  set routed 0
+  set changed {}
+  set clock 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq "none"} {
+      incr routed
+      continue
+    }
+    set wire [$net getWire]
+    set after [expr {$wire eq "NULL" ? "none" : [wire_signature $wire]}]
+    if {$after ne [dict get $before $name]} {
+      lappend changed $name
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock
+      }
+    }
+  }
+  puts "nets routed without a wire before: $routed"
+  puts "kept wires changed by the router: [llength $changed] nets, $clock of them clock nets: [lrange $changed 0 9]"
+}
