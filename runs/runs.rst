@@ -219,5 +219,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - clock pin slew 47.5 ps; IR 1.89% and 1.72%; 160.3 mW
+   * - top-r6
+     - bf_top
+     - 41da96f, rel-4's routed database; ECO and finish of commit 0423dc8 (incremental ECO route) at ``THREADS=7``
+     - GDS, top sign-off with rel-4's tile and its sign-off: SIGNOFF PASS, record 17 of 17
+     - +49.0
+     - 0
+     - +23.7, FF +6.0
+     - none
+     - 0 router, 0 DRC beyond stock
+     - ECO route: 587 nets routed, 34 kept wires changed, 20.0 min
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs.

@@ -8,7 +8,9 @@ carried the first grid and tree changes (commit 7cd7bcc, not on main), run
 top-r4 the fixes below (the flow of commit e52f033), and the clean-checkout
 run rel-2 the same flow with the ECO's hold margin at 16 ps (commit 99efa42).
 Run top-r5 repeated top-r4's ECO and finish once the cause of the hold loss
-was found (commit 96f9457, section Cause of the hold loss).
+was found (commit 96f9457, section Cause of the hold loss), and run top-r6
+ran the ECO and finish of run rel-4's routed database with the incremental
+ECO route (commit 0423dc8, section Incremental ECO route).
 
 RAM supply
 ----------
@@ -229,41 +231,120 @@ the RAMs' typical-only timing view and are estimates.
 Incremental ECO route
 ---------------------
 
-On a copy of run top-r2's routed database, DRT-1231 at ``u_tile3/swap`` came
-from a bus wire into a tile pin stored as two pieces joined on the gcell line
-at y = 120.84 um, which runs through the upper tiles' bottom pins 48 nm short
-of their access points. The ECO then cleared the wires of 157 touched nets,
-37 clock nets on the trunk's rule and 80 nets joined on a tile pin (273 nets
-without a wire), kept the rest and routed:
+Run top-r2's ECO had to detail-route every net again from the guides: an
+incremental route that kept the other wires stopped twice with
+
+::
+
+  [ERROR DRT-1231] Pin u_tile3/swap does not have access point
+
+on a net that the ECO had not touched, and with that net's wire removed it
+stalled at 87 markers, 69 of them on clock nets at the clock trunk's vias
+onto buffer pins, against the supply rails (record Top routing, ECO and
+finish).
+
+Cause. The horizontal gcell line at y = 120.84 um runs 40 nm above the upper
+tiles' bottom edge, through all 175 signal pins of each upper tile (0.288 um
+long on M5, from y = 120.80 um) and 48 nm short of their access points; the
+lower tiles' pins lie between two lines. The first route stored a wire into
+such a pin as two pieces joined on that line inside the pin, and a repair
+pass that rips up the net can then find the pin with no access point in its
+window. What made the router rip up nets there were the clock nets'
+markers: the trunk and the tree roots carry rules of double spacing, and
+read back from the database their own vias onto cell pins measure against
+the rails at that spacing, although the first route had left them clean. On run rel-4's routed database
+the same incremental route with the rules kept ended its first pass at 1,093
+markers against 999 with them lifted, among them 21 more metal-spacing
+markers on M1 and 59 more on M2 (stopped in its second pass).
+
+Fix, in the ECO's route setup (commit 0423dc8): only the nets that the ECO
+touched lose their wires; the clock nets' double-spacing rules (the
+trunk's and the tree builder's, on 37 nets) are lifted for the detailed
+route and put back after it; should DRT-1231 still stop the
+route, the named pin's net loses its wire and the route runs again, four
+runs at most. The gcell grid itself was not moved: ``global_route
+-grid_origin {0 465}`` left the database's GCELLGRID at 0, and moving the
+upper tile row would re-place the whole top, whose tree stage's split rule
+is known to be placement-sensitive (record Release runs, section Run
+rel-3). The stage reports the nets it routed and the kept wires that the
+router changed (``report_rerouted_nets``, comparing each wire's segments and
+vias before and after).
 
 .. list-table::
    :header-rows: 1
 
-   * - pass
-     - markers
-     - time at 4 threads
-   * - 0
-     - 443
-     - 20.6 min
-   * - 1
-     - 187
-     - 79.4 min
-   * - 2
-     - 6
-     - 1.6 min
-   * - 3
-     - 0
-     - 0.9 min
+   * - ECO detailed route
+     - before: full route (rel-4, 8 threads)
+     - after: incremental (run top-r6, 7 threads)
+     - after, on top-r2's database (7 threads)
+   * - wires removed
+     - 19,278 (every signal and clock net)
+     - 587 (the nets the ECO touched)
+     - 157
+   * - kept wires that the router changed
+     - none kept
+     - 34, 2 of them clock nets
+     - 10, no clock net
+   * - markers after each pass
+     - 4,543; 398; 216; 17; 0
+     - 999; 76; 48; 0
+     - 317; 22; 25; 0
+   * - detailed route time
+     - 27.3 min (3 h 21 min of CPU)
+     - 20.0 min (2 h 10 min of CPU)
+     - 20.0 min (2 h 11 min of CPU)
+   * - DRT-1231
+     - not reached
+     - none
+     - none
 
-It ended with no marker and no antenna violation, but in 102 minutes against
-31.6 minutes for the full route from the guides on the same copy, so the full
-route stays in the flow. The kept wires made the router's second pass cover
-the whole die; a routing box limited to the cleared nets is the next step.
+The router still builds its workers over the whole die in each pass, so the
+incremental route takes most of a full route's time; what it gains is that
+19,244 of the 19,865 nets keep their wires. On the routed ECO database of
+run top-r6, with the rules put back, the router's own check (``check_drc``,
+whole die) gave 152 markers, none on any of the 37 nets that carry a clock
+rule, so no new wire stands closer to them than their double spacing. The
+check gives as many on rel-4's database after its full route (160, none on
+those nets): single-net, end-of-line and corner markers of a database as
+read back, which sign-off's DRC passes.
+
+Run top-r6 ran the ECO and finish of commit 0423dc8 on run rel-4's routed
+database (``THREADS=7``, tile and sign-off of the tile from rel-4), then the
+top's sign-off: SIGNOFF PASS, record 17 of 17. Against rel-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, bf_top
+     - rel-4 (full route)
+     - top-r6 (incremental)
+   * - setup SS / TT / FF (ps)
+     - +51.7 / +183.6 / +249.1
+     - +49.0 / +186.4 / +252.3
+   * - hold SS / TT / FF (ps)
+     - +24.9 / +14.3 / +3.4
+     - +23.7 / +14.5 / +6.0
+   * - worst hold at FF
+     - ``u_delay0.u_slot.q[3]`` to ``u_delay0.u_sram.u_ram/waddr_in[1]``
+     - ``u_delay2.u_history.q[31]`` to ``u_delay2.u_sram.u_ram/wdata_in[31]``
+   * - worst data slew at SS
+     - 311.5 ps, ``place4645/Y``
+     - 307.2 ps, ``place4525/Y``
+   * - IR drop VDD / VSS
+     - 1.89% / 1.72%
+     - 1.89% / 1.72%
+   * - clock pin slew at TT
+     - 47.5 ps
+     - 47.4 ps
+
+The RAM inputs keep their first-route wires now, and hold at FF rose from
++3.4 to +6.0 ps; the figures at the RAM pins rest on the RAMs' typical-only
+timing view and are estimates.
 
 Not run
 -------
 
 ``make checks``, ``make views`` and ``signoff run --release`` ran on the
-top-r4 build (record Release runs, section Run rel-2). The incremental ECO route was tried on a copy of run
-top-r2 only, before the cause of the hold loss was found, and was not tried
-again. Run top-r5 ran no ``make checks`` or ``make views``.
+top-r4 build (record Release runs, section Run rel-2). Runs top-r5 and
+top-r6 ran no ``make checks`` or ``make views``; the release-type run of the
+incremental route is in the record Release runs.

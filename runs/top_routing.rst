@@ -154,11 +154,13 @@ end but stalled at 87 markers for 57 passes:
 All 69 spacing markers lay on clock nets (the trunk, the column taps, the
 tile clock nets, the roots of the trees and their delay stages), most of
 them against a supply rail at the vias onto clock buffer pins; the first
-route had left these nets clean, and the ECO had not touched them. The ECO stage now
-removes every signal and clock wire and routes in full from the guides, which
-the incremental global route has updated for the touched nets (commit
+route had left these nets clean, and the ECO had not touched them. The ECO stage then
+removed every signal and clock wire and routed in full from the guides, which
+the incremental global route had updated for the touched nets (commit
 b6a4cf4). That route ended with no marker, and the final report gave +69.2
-ps setup and +4.4 ps hold.
+ps setup and +4.4 ps hold. Since commit 0423dc8 the ECO routes incrementally
+again, with the clock nets' spacing rules lifted for the route (record Top
+closure, section Incremental ECO route).
 
 IR drop and the RAMs' power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
