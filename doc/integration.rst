@@ -8,7 +8,7 @@ beam combiner adds their beams. The ports, ring frames and registers are
 specified in the Saury-BF interface document, whose section Ring holds the
 register map.
 
-Figures in these notes come from the release run rel-4 and its sign-off,
+Figures in these notes come from the release run rel-5 and its sign-off,
 unless another source is named. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -17,8 +17,8 @@ Hand-off views
 
 ``make views`` writes the views of each level into ``build/handoff/bf_tile/``
 and ``build/handoff/bf_top/``, from the finished databases of the build. The
-views described here were built from run rel-4 (release 1.0, commit
-7a2f7ea). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
+views described here were built from run rel-5 (release 1.1, commit
+0423dc8). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
 
 .. list-table::
    :header-rows: 1
@@ -116,17 +116,17 @@ cells. Since the drops of the two levels add, it is split between them:
      - 2.27%
      - 2.15%
 
-The measured drops are the sign-off figures of rel-4, and the
+The measured drops are the sign-off figures of rel-5, and the
 last row is their sum. Both analyses take their sources as ideal supplies at
 0.70 V. Any drop ahead of the bumps (package, bumps and redistribution) is not
 in these figures and must be held by the chip.
 
 The top's analysis counts each tile with the 10.28 mW of the tile's workload
-run (rel-4) at its supply pins, and each RAM with the power of the kit's
+run (rel-5) at its supply pins, and each RAM with the power of the kit's
 view as installed plus the specification's figure: 7.35 mW for each delay RAM
 (5.85 mW and 1.5 mW) and 3.98 mW for each tap RAM (2.98 mW and 1.0 mW). That
 is more than the memories are expected to draw, so the top's drop is
-conservative. On the workload run at TT the top drew 160.3 mW (rel-4). With
+conservative. On the workload run at TT the top drew 160.3 mW (rel-5). With
 the specification's RAM power alone run top-r4's database read 1.41% on VDD
 and 1.55% on VSS. Each RAM has its own M5 and M7 straps over its supply pins
 (specification, section Power grid and IR drop).
@@ -174,18 +174,18 @@ Ports) count from the mean clock arrival at the top's registers:
      - transition at the port, core_clk / ring_clk (ps)
      - port capacitance, core_clk / ring_clk (fF)
    * - SS
-     - 359.7 / 134.3
-     - 38.4 / 32.9
+     - 363.3 / 134.5
+     - 35.1 / 32.9
      - 18.7 / 45.1
      - 3.31 / 12.44
    * - TT
-     - 278.7 / 101.2
-     - 29.3 / 25.9
+     - 281.8 / 101.4
+     - 26.0 / 25.9
      - 13.2 / 30.5
      - 3.50 / 12.80
    * - FF
-     - 232.7 / 83.3
-     - 24.4 / 22.3
+     - 235.5 / 83.5
+     - 20.9 / 22.3
      - 10.4 / 22.1
      - 3.77 / 13.35
    * - limit
@@ -195,34 +195,34 @@ Ports) count from the mean clock arrival at the top's registers:
      -
 
 The arrivals are the sign-off figures ``clock_arrival_core_clk_func_*_ns``
-and ``clock_arrival_ring_clk_func_*_ns`` of rel-4, counted from the clock edge
+and ``clock_arrival_ring_clk_func_*_ns`` of rel-5, counted from the clock edge
 at the driver's input. Port skew is the spread of the port registers' clock
 around that mean. The transitions are those of the driver at the port in
 top-r2's sign-off timing, and the capacitances are those of top-r2's Liberty
-views; neither was read again on rel-4.
+views; neither was read again on rel-5.
 
 The chip's clock tree must give the converter receivers and the combiner's
 registers their edge at the block's mean register arrival, or the offset comes
 out of the port budgets. Counted from the edges at the ``core_clk`` port, at
-SS an ADC input launched on one edge must reach the pins by 784.7 ps after it
-(359.7 + 425) and hold until 359.7 ps after the next edge. A beam output
-launched on one edge settles by 925.9 ps after it (941.2 + 359.7 - 375) and
-changes no earlier than 359.7 ps after it.
+SS an ADC input launched on one edge must reach the pins by 788.3 ps after it
+(363.3 + 425) and hold until 363.3 ps after the next edge. A beam output
+launched on one edge settles by 929.5 ps after it (941.2 + 363.3 - 375) and
+changes no earlier than 363.3 ps after it.
 
 Every ``core_clk`` register of the tiles and the top together lies within
-77.8 ps at SS and 52.5 ps at FF, against the limit of 100 ps (``make
-check-flat-skew`` on rel-4). Sign-off gives the top's own registers a skew
-of 66.5 ps (rel-4) and each tile's 68.6 ps.
+74.6 ps at SS and 50.5 ps at FF, against the limit of 100 ps (``make
+check-flat-skew`` on rel-5). Sign-off gives the top's own registers a skew
+of 62.1 ps (rel-5) and each tile's 68.6 ps.
 
 The kit limits the clock transition at a register pin to 60 ps at TT. The top
-reached 47.5 ps in rel-4, at ``u_delay1.u_history.q[3]``, and the tile
+reached 47.4 ps in rel-5, at ``u_delay1.u_history.q[3]``, and the tile
 50.1 ps. The clocks must reach the ports no slower than the
 transitions in the table.
 
 Inside the top each tile's clock pin is driven by a ``BUFx24_ASAP7_75t_L``
 from its column's tap. The tile's registers are clocked 146.6 ps (SS),
 107.6 ps (TT) and 85.2 ps (FF) after the edge at its clock port on average,
-with a port skew of 42.2 ps at SS against 47.1 ps (rel-4).
+with a port skew of 42.2 ps at SS against 47.1 ps (rel-5).
 
 Converter inputs of the four blocks
 -----------------------------------
@@ -319,7 +319,7 @@ chain   scan_in       scan_out       clock     flops  contents
 ======  ============  =============  ========  =====  ===================================================
 
 The lengths are those that ``make check-scan-shift`` traced in the final
-netlists of rel-4, where every chain was shifted through. Eight
+netlists of rel-5, where every chain was shifted through. Eight
 synchronizer flops of the top have no scan twin in the kit and are left out
 of the chains. A full load takes 1016 shift cycles. Every link runs from a
 flop's QN to the next flop's SI, so a bit leaves a chain of N flops after N

@@ -17,7 +17,7 @@ was signed off with. The sign-off figures below are those of
 ``build/signoff/bf_top/report.json`` (run top-r2). Every input that the top's
 report hashes matches the files read here, and so does every one of the
 tile's except the model package and the testbench, which no timing reads.
-The table of results below was made again on the release run rel-4: ``make
+The table of results below was made again on the release run rel-5: ``make
 views`` and then ``make check-handoff`` on its build, against the sign-off
 of that run.
 
@@ -159,7 +159,7 @@ left without parasitics, a register clock pin gets no rising edge, a setup
 or hold report has no timed path, or a slack is negative. A crash or a
 time-out (600 s) also fails.
 
-.. list-table:: Worst slack in ps, hand-off SDC beside sign-off (release run rel-4)
+.. list-table:: Worst slack in ps, hand-off SDC beside sign-off (release run rel-5)
    :header-rows: 1
 
    * - level
@@ -182,22 +182,23 @@ time-out (600 s) also fails.
      - +6.2 (+6.2)
    * - bf_top
      - func
-     - +51.7 (+51.7)
-     - +24.9 (+24.9)
-     - +249.1 (+249.1)
-     - +3.4 (+3.4)
+     - +49.0 (+49.0)
+     - +23.7 (+23.7)
+     - +252.3 (+252.3)
+     - +6.0 (+6.0)
    * - bf_top
      - shift
-     - +4041.5 (+4041.5)
-     - +24.9 (+24.9)
-     - +4339.7 (+4339.7)
-     - +3.4 (+3.4)
+     - +4043.1 (+4043.1)
+     - +23.7 (+23.7)
+     - +4342.7 (+4342.6)
+     - +6.0 (+6.0)
 
 Sign-off's figures are in parentheses. TNS is 0 in every case. The worst
 paths are sign-off's, for example ``adc_valid[1]`` to ``u_port.run`` for the
-top's setup at FF and ``u_delay0.u_slot.q[3]`` to the RAM's ``waddr_in[1]``
-for its hold at FF. The one difference, 0.1 ps on the tile's shift setup at SS,
-comes from the arrivals being written to 0.1 ps.
+top's setup at FF and ``u_delay2.u_history.q[31]`` to the RAM's
+``wdata_in[31]`` for its hold at FF. The two differences of 0.1 ps, on the
+tile's shift setup at SS and the top's at FF, come from the arrivals being
+written to 0.1 ps and sign-off's figures to five digits.
 
 The check failed as intended on three bad inputs:
 

@@ -5,6 +5,93 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-5
+---------
+
+Run rel-5 is release 1.1: ``make signoff THREADS=8`` on a clean checkout of
+commit 0423dc8, the flow of release 1.0 with the tree stage's stop on clock
+pin slew and the incremental ECO route (record Top closure, section
+Incremental ECO route). Beside its first 45 minutes ran the top's sign-off
+of run top-r6, two router checks of 4 threads and the landing checks
+(``.ci/run``) of the same commit, which passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 33.8 min (synthesis to abstract and views)
+     - 8.1 min
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 50.0 min (synthesis to finish)
+     - 18.8 min
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 121 minutes, ``make checks`` (10.2 min) included, which passed
+every check: SLVT share 14.5% of 232,127 cells; the four-state simulation
+after reset; the ring reset synchronizer (passes on the RTL, catches stage2
+left unreset); the scan shift through all 19 chains; both floorplans; flat
+timing at SS (setup +49.0 ps, hold +19.4 ps) and FF (setup +252.3 ps, hold
++6.0 ps), with ``run`` at +136.3 ps setup (SS) and +167.5 ps hold (FF) and
+``swap`` at +452.6 ps and +67.2 ps; flat core_clk skew 74.6 ps at SS and
+50.5 ps at FF over 17,323 registers.
+
+The tile's databases, views and GDS, and the top's databases up to the
+routed one (``6_1_route.odb``), are byte for byte those of run rel-4; the
+SPEF and GDS differ only in their date stamps. The top's ECO found the same
+262 hold endpoints and put in the same 286 buffers, and its incremental
+route ran as in run top-r6: 587 nets routed, 34 kept wires changed (2 clock
+nets), markers 999, 76, 48 and 0 after its four passes, 18.3 minutes of
+detailed route; the ECO stage took 19.1 minutes against 29.4 in rel-4.
+The top's sign-off figures equal top-r6's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bf_tile
+     - bf_top
+   * - setup SS / TT / FF, func (ps)
+     - +82.6 / +267.0 / +329.4
+     - +49.0 / +186.4 / +252.3
+   * - hold SS / TT / FF, func and shift (ps)
+     - +19.3 / +12.7 / +6.2
+     - +23.7 / +14.5 / +6.0
+   * - worst setup at SS
+     - ``active_tap[3]`` to ``beam_fir[1]`` product
+     - ``u_port.swap_strobe`` to ``u_delay3.u_b1.q[5]``
+   * - worst hold at FF
+     - ``beam_taps[0].u_taps.word1_tap.u_shadow_tap.q[2]`` to ``active_tap[4]`` SI
+     - ``u_delay2.u_history.q[31]`` to ``u_delay2.u_sram.u_ram/wdata_in[31]`` (an estimate)
+   * - clock pin slew at TT
+     - 50.1 ps
+     - 47.4 ps, ``u_delay1.u_history.q[3]``
+   * - drop VDD / VSS
+     - 0.38% / 0.43%
+     - 1.89% / 1.72% (kit's RAM views)
+   * - power at TT, workload run
+     - 10.28 mW
+     - 160.3 mW with the tiles
+   * - cells placed, cell area
+     - 26,707, 3,549.3 um2
+     - 18,471, 2,325.4 um2
+   * - worst data slew at SS
+     - 218.0 ps, ``_48947_/B``
+     - 307.2 ps, ``place4525/Y``
+
+After the run, on its build: ``make views THREADS=4`` built both hand-offs
+(``HANDOFF_TILE_RUN=rel-5 HANDOFF_TOP_RUN=rel-5``), ``make check-handoff``
+passed (record Hand-off constraints), and ``signoff run --release`` gave
+SIGNOFF PASS on bf_tile (29 passed, record 16 of 16) and on bf_top (31
+passed, record 17 of 17), each with its own ``--out``. ``signoff run
+--record`` on each level wrote runs/signoff.csv: the tile's row did not
+change, and the top's row took rel-5's figures. ``make pictures`` drew the
+layout pictures in runs/.
+
 Run rel-4
 ---------
 

@@ -229,5 +229,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - ECO route: 587 nets routed, 34 kept wires changed, 20.0 min
+   * - rel-5
+     - both
+     - 41da96f; flow and sign-off of commit 0423dc8 (release 1.1, incremental ECO route)
+     - ``make signoff THREADS=8`` on a clean checkout: SIGNOFF PASS on both levels, ``make checks`` passed
+     - tile +82.6, top +49.0
+     - 0
+     - tile +19.3, FF +6.2; top +23.7, FF +6.0
+     - none
+     - 0 router, 0 DRC beyond stock
+     - ECO stage 19.1 min (rel-4 29.4); clock pin slew 47.4 ps; IR 1.89% and 1.72%; 160.3 mW; 121 minutes
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs.

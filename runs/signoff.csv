@@ -20,11 +20,11 @@ bf_top,core_area_um2,81717.5
 bf_top,die_area_um2,81749.5
 bf_top,excepted_endpoints,688
 bf_top,exceptions,14
-bf_top,hold_slack_ns,0.003359
+bf_top,hold_slack_ns,0.005974
 bf_top,max_delays_ns,9.7
 bf_top,period_ns,0.9412
-bf_top,power_mw,160.329
-bf_top,setup_slack_ns,0.051699
+bf_top,power_mw,160.323
+bf_top,setup_slack_ns,0.049027
 bf_top,synth_cells,12198
 bf_top,timed_endpoints,12438
-bf_top,wire_length_um,209916
+bf_top,wire_length_um,209931

@@ -300,9 +300,10 @@ vias before and after).
 
 The router still builds its workers over the whole die in each pass, so the
 incremental route takes most of a full route's time; what it gains is that
-19,244 of the 19,865 nets keep their wires. On the routed ECO database of
-run top-r6, with the rules put back, the router's own check (``check_drc``,
-whole die) gave 152 markers, none on any of the 37 nets that carry a clock
+19,244 of the 19,865 nets keep their wires. On the routed ECO databases of
+run top-r6 and of the release run rel-5, with the rules put back, the
+router's own check (``check_drc``, whole die, run by hand) gave the same 152
+markers, none on any of the 37 nets that carry a clock
 rule, so no new wire stands closer to them than their double spacing. The
 check gives as many on rel-4's database after its full route (160, none on
 those nets): single-net, end-of-line and corner markers of a database as
