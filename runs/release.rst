@@ -45,8 +45,9 @@ routed one (``6_1_route.odb``), are byte for byte those of run rel-4; the
 SPEF and GDS differ only in their date stamps. The top's ECO found the same
 262 hold endpoints and put in the same 286 buffers, and its incremental
 route ran as in run top-r6: 587 nets routed, 34 kept wires changed (2 clock
-nets), markers 999, 76, 48 and 0 after its four passes, 18.3 minutes of
-detailed route; the ECO stage took 19.1 minutes against 29.4 in rel-4.
+nets), markers 999, 76, 48 and 0 after its four passes, 17.2 minutes of
+detailed route by the router's total (27.3 in rel-4); the ECO stage took
+19.1 minutes against 29.4 in rel-4.
 The top's sign-off figures equal top-r6's:
 
 .. list-table::

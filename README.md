@@ -124,8 +124,8 @@ Closed:
   loss), and to +6.0 ps with the incremental ECO route (rel-5).
 - Incremental ECO route: only the nets that the ECO touches lose their
   wires (587 in rel-5; 34 kept wires changed by the router's repair
-  passes, 19,244 nets kept), no marker, 18.3 minutes of detailed route at 8
-  threads against 27.3 for the full route. The earlier stop (DRT-1231 at
+  passes, 19,244 nets kept), no marker, 17.2 minutes of detailed route at 8
+  threads against 27.3 for the full route (the router's own totals). The earlier stop (DRT-1231 at
   `u_tile3/swap` and an 87-marker stall on top-r2) came from the clock
   nets' double-spacing rules, whose read-back vias give false markers, and a
   gcell line through the upper tiles' pins; the rules are lifted for the
