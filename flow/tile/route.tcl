@@ -70,6 +70,10 @@ check_routed $drc_report $build/6_1_route.failed.odb
 check_antennas
 report_design_area
 
+# NET NAMES
+# insert_buffer can give a net the name of another buffer (scan_input1172 in run rel-5). Its parasitics would then
+# not read back in the hold repair, which timed it as a bare pin, so names are made unique before anything is written.
+rename_clashing_nets
 write_db $build/6_1_route.odb
 
 # EXTRACTION

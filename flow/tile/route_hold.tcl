@@ -8,6 +8,7 @@ set reports $build/reports
 read_kit_lefs
 read_kit_libs SS TT FF
 read_db $build/6_1_route.odb
+check_unique_names
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
 set_kit_rc
@@ -41,4 +42,5 @@ check_routed $drc_report $build/6_route.failed.odb
 check_antennas
 report_design_area
 
+rename_clashing_nets
 write_db $build/6_route.odb
