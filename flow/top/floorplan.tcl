@@ -91,7 +91,14 @@ if {[dict size $tiles] != 8} {
 set m5_track [track_grid M5]
 set tile_pin_x [pin_centre $tile_master core_clk x]
 set column_pitch [expr {$tile_width + $channel}]
-set upper_y [dbu $spine_top]
+
+# The global router's gcells are 0.57 um square from the die origin. With the upper row's edge on the spine top, a
+# gcell line ran 40 nm inside all of that row's pins, and the detailed router met pins without an access point
+# (DRT-1231). The upper row is lifted so that its pins lie midway between two lines, which the route stage checks.
+set gcell 0.57
+set tile_pin_length [microns [[[lindex [[$tile_master findMTerm core_clk] getMPins] 0] getBBox] dy]]
+set gcell_line [expr {ceil($spine_top / $gcell) * $gcell}]
+set upper_y [dbu [expr {$gcell_line + ($gcell - $tile_pin_length) / 2}]]
 set lower_y [dbu $edge_margin]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {

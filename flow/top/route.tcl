@@ -62,6 +62,29 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set congestion $reports/6_route_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# GCELL LINES AT THE TILE PINS
+# A gcell line inside a tile pin split the first route's wire into that pin, and a later repair pass could then find
+# the pin without an access point (DRT-1231). The floorplan keeps the lines clear of the pins, and this holds it.
+set gcell_lines [[$block getGCellGrid] getGridY]
+set crossed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bf_tile"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    foreach line $gcell_lines {
+      if {$line > [$box yMin] && $line < [$box yMax]} {
+        lappend crossed [$iterm getName]
+        break
+      }
+    }
+  }
+}
+if {[llength $crossed]} {
+  error "[llength $crossed] tile pins have a gcell line through them: [lrange $crossed 0 4]"
+}
+puts "gcell lines: none through a tile pin"
 estimate_parasitics -global_routing
 lappend summary {*}[slack_table "global route"]
 
