@@ -331,3 +331,56 @@ The placement stage of each level writes the order of every chain, from
 ``build/bf_top/reports/place_scan_chains.txt``. The tile's chains end near
 its pins at the middle of its south edge, and chains 16 and 17 end in the
 middle of the spine.
+
+ECO capacity
+------------
+
+Both levels carry spare cells for a metal-only fix. Each group holds three
+``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x1``,
+one ``AO22x1`` (a mux with an inverter on its select), one ``AOI22x1``, one
+``OAI22x1`` and three ``DFFHQNx1``, all in LVT, with one ``TIELOx1`` that
+holds every input of the group low. The mix and count are derived in the
+Saury-BF specification, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - placed on
+     - cells with ties
+     - farthest free row site from a group
+   * - ``bf_tile``
+     - 15
+     - a 5 x 3 grid over the core
+     - 255
+     - at most 20 um
+   * - ``bf_top``
+     - 15
+     - the spine's centre line, 28.7 um apart
+     - 255
+     - at most 30 um
+
+The distances are held by ``make floorplan-tile`` and ``make
+floorplan-top`` on every placement, and the top's check also measures them
+at each ring register and beam output register. The groups are fixed before
+global placement, so their places are the same in every build of a
+release.
+
+An ECO finds its cells by name. Group NN (00 to 14, numbered west to east
+and, in the tile, south to north within a column) holds
+``spare_NN_inv0`` to ``inv2``, ``buf0`` and ``buf1``, ``nand0`` and
+``nand1``, ``nor0`` and ``nor1``, ``xor0``, ``mux0``, ``aoi0``, ``oai0`` and
+``flop0`` to ``flop2``, with the tie cell ``spare_NN_tie`` on the net
+``spare_NN_tie_lo``. The nearest free cell of a kind is the one whose
+location lies nearest the logic being changed. To use it, the ECO
+disconnects each input that the fix needs from the tie net and connects it
+to the fix's net, connects the output, and clears the cell's dont_touch
+mark. Inputs that the fix does not use stay tied. The nets whose pins
+changed then lose their wires and are routed again (incremental global
+route, then detailed route), and ``signoff`` judges the result against the
+routed database with ``[frozen]`` keeping ``base_layers``, so that no
+transistor or cell moves. A spare flop needs a clock: in the tile, from the
+gated net of the nearest clock gate or the port net's tree, and in the top,
+from the nearest leaf of the register tree. Its clock pin slew must stay
+under the 60 ps limit at TT with the added wire.

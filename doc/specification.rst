@@ -284,9 +284,13 @@ one cycle. Enables reach registers through ASAP7 integrated clock gates
 behind the ``bf_clock_gate`` wrapper. ENA carries ``run`` and any local
 enable, and SE carries ``scan_en`` or the local reset, so that every gate is
 open while its domain is in reset. Each gate serves one unit of the datapath
-(one sample, one product part, one half sum, one tap), sits with its flops
-and drives at most 24 of them, with no buffer below it. Shadow registers, the tap bus, the
-loader and the ring are not gated by ``run``.
+(one sample, one product part, one half sum, one tap) and drives its flops
+with no buffer below it. At placement each gate is cloned for every cluster
+of its flops, so that no gate or clone drives more than 16 flops or has a
+flop more than 18 um from its cluster's median, on at most 36 um of wire.
+That load (about 14 fF) is within reach of ``ICGx4`` at 31 ps at TT, which
+leaves the largest size to the tree stage. Shadow registers, the tap bus,
+the loader and the ring are not gated by ``run``.
 
 Stall enable budget
 ~~~~~~~~~~~~~~~~~~~
@@ -471,6 +475,12 @@ channel-width margins at the die edge: 4 x 99.792 + 3 x 8 + 2 x 4 = 431.2 um.
 The height is two tile heights and the spine: 2 x 64.8 + 52 + 2 x 4 =
 189.6 um.
 
+The upper row stands 0.181 um above the spine, so that its pins lie midway
+between two lines of the global router's 0.57 um gcell grid. With the row on
+the spine's edge a gcell line ran 40 nm inside every upper tile pin, and the
+detailed router could lose such a pin's access point. The top edge margin is
+3.819 um in place of 4.
+
 The tile outline was set at RTL freeze from the placed tile's cell area of
 3,551 um2 (scan flops, taps and repair buffers in), for 58% of its core with a
 core margin of 1.08 um on every side. Its width is a whole number of 0.432 um
@@ -487,6 +497,66 @@ the band stays open in its LEF.
 
 Routing layers: tile signals M1 to M6, top signals up to M7, supply only on M8
 and M9.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in the base layers, so that a logic fix can be
+made in the metal layers alone. They stand in groups of 16 cells and one tie
+cell, all in LVT, the base flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - use in a fix
+   * - ``INVx2``
+     - 3
+     - invert a term, or a mux select
+   * - ``BUFx2``
+     - 2
+     - drive a moved or added load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gate an enable, a strobe or a clear
+   * - ``XOR2x1``
+     - 1
+     - a compare, a sign or a parity bit
+   * - ``AO22x1``
+     - 1
+     - a two-way mux, with an inverter for the select (the kit has no mux)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-level control term
+   * - ``DFFHQNx1``
+     - 3
+     - a missed pipeline stage or state bit
+
+Most of the design is registered datapath whose function follows from the
+bit-exact model, so a late fix is most likely in control: the stall and swap
+enables, the loader, the ring registers and the reset distribution. Such a fix
+is a gate or an inverted term on an enable or a select, or a register to
+retime a signal. A datapath fix (a sign, a rounding bit, a saturation
+compare) is an XOR or a mux on one bit. One group can take a fix of four or
+five gates and a flop, and its neighbours the rest.
+
+Groups are spread so that no fix waits on a long wire. The tile has 15
+groups on a 5 x 3 grid over its core, so that every point of the core lies
+within 20 um of one. The top has 15 groups along the spine's centre line,
+28.7 um apart, so that every free row site of the spine lies within 30 um of
+one, the ring registers and the beam output registers included. A group whose
+point falls on a RAM takes the nearest free rows beside it. Each level gets
+255 cells, ties included, which is about 1% of its cells (0.9% of the
+tile's, 1.4% of the top's own).
+
+Every spare input is tied low through its group's ``TIELOx1``, and every
+output is left open. The groups are placed before global placement and are
+fixed. The combinational cells and the tie nets are marked dont_touch, so
+that no repair step resizes, buffers or splits them. The flops are not,
+because the clock tree builder stops on a dont_touch flop. Spare flops are
+plain flops outside the scan chains, and the scan swap, the scan checks and
+the floorplan check pass over them by name (``spare_*``).
 
 Power grid and IR drop
 ----------------------

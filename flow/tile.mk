@@ -54,7 +54,7 @@ $(TILE)/3_pdn.odb: $(TILE)/pdn.stamp
 # PLACEMENT
 
 $(TILE)/place.stamp: FORCE $(TILE)/3_pdn.odb
-	@$(STAMP) $@ $(TILE)/3_pdn.odb flow/tile/place.tcl flow/common/scan_swap.tcl flow/common/clock_gates.tcl $(TILE_COMMON) $(TILE_SDC)
+	@$(STAMP) $@ $(TILE)/3_pdn.odb flow/tile/place.tcl flow/common/scan_swap.tcl flow/common/clock_gates.tcl flow/common/spares.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/4_place.odb: $(TILE)/place.stamp
 	$(TILE_OPENROAD) -log $(TILE)/logs/4_place.log flow/tile/place.tcl

@@ -66,7 +66,7 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
 # PLACEMENT
 
 $(TOP)/place.stamp: FORCE $(TOP)/3_pdn.odb
-	@$(STAMP) $@ $(TOP)/3_pdn.odb flow/top/place.tcl flow/top/modes.tcl flow/common/scan_swap.tcl $(TOP_COMMON) \
+	@$(STAMP) $@ $(TOP)/3_pdn.odb flow/top/place.tcl flow/top/modes.tcl flow/common/scan_swap.tcl flow/common/spares.tcl flow/common/clock_gates.tcl $(TOP_COMMON) \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 $(TOP)/4_place.odb: $(TOP)/place.stamp

@@ -1,18 +1,18 @@
 name,figure,value
 bf_tile,bench_beam_samples_per_kcycle,2000
 bf_tile,bench_latency_cycles,21
-bf_tile,cell_area_um2,3549.25
+bf_tile,cell_area_um2,3597.31
 bf_tile,core_area_um2,6115.67
 bf_tile,die_area_um2,6466.52
 bf_tile,excepted_endpoints,0
 bf_tile,exceptions,2
-bf_tile,hold_slack_ns,0.006209
+bf_tile,hold_slack_ns,0.006169
 bf_tile,period_ns,0.9412
-bf_tile,power_mw,10.279
-bf_tile,setup_slack_ns,0.082587
+bf_tile,power_mw,10.4262
+bf_tile,setup_slack_ns,0.061257
 bf_tile,synth_cells,27496
-bf_tile,timed_endpoints,8190
-bf_tile,wire_length_um,95687.8
+bf_tile,timed_endpoints,8352
+bf_tile,wire_length_um,96500.6
 bf_top,bench_beam_samples_per_kcycle,2000
 bf_top,bench_latency_cycles,21
 bf_top,cell_area_um2,2325.36

@@ -40,19 +40,101 @@ foreach inst [$block getInsts] {
   if {[string match "CORE*" $type] && $type ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  if {[regexp {^DFFH} [$master getName]]} {
+  if {[regexp {^DFFH} [$master getName]] && ![string match spare_* [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
 judge [expr {$unplaced == 0}] "every instance is placed ($unplaced unplaced)"
-judge [expr {[llength $plain_flops] == 0}] "every rising-edge flop without asynchronous reset is a scan flop ([llength $plain_flops] left: [lrange $plain_flops 0 4])"
+judge [expr {[llength $plain_flops] == 0}] "every rising-edge flop without asynchronous reset but the spares is a scan flop ([llength $plain_flops] left: [lrange $plain_flops 0 4])"
+
+# SPARE CELLS
+# Groups are named spare_NN_*. Each cell is FIRM, its inputs are on its group's tie net and its outputs are open.
+set groups [dict create]
+set spare_area 0.0
+set loose {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set box [$inst getBBox]
+  dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${group}_tie_lo")} {
+      lappend loose "[$iterm getName] untied"
+    }
+    if {[$iterm isOutputSignal] && ![string match *_tie [$inst getName]] && $net ne "NULL"} {
+      lappend loose "[$iterm getName] connected"
+    }
+  }
+}
+set spare_cells [tcl::mathop::+ 0 {*}[lmap {group cells} $groups {llength $cells}]]
+judge [expr {[dict size $groups] > 0}] "spare cells: [dict size $groups] groups, $spare_cells cells with their tie cells, [format %.1f $spare_area] um2"
+judge [expr {[llength $loose] == 0}] "every spare is FIRM, tied and unloaded ([llength $loose] not: [lrange $loose 0 3])"
+
+set centres {}
+dict for {group cells} $groups {
+  set xs [lmap cell $cells {lindex $cell 0}]
+  set ys [lmap cell $cells {lindex $cell 1}]
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc nearest_spare {x y} {
+  global centres
+  set best ""
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [microns $best]
+}
+
+# Every site of every row is sampled at 1 um, except where a macro or a placement blockage covers it.
+set covers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend covers [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend covers [$blockage getBBox]
+}
+set step [[ord::get_db] getDbuPerMicron]
+set farthest 0.0
+set farthest_at ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set covered 0
+    foreach cover $covers {
+      if {$x >= [$cover xMin] && $x <= [$cover xMax] && $y >= [$cover yMin] && $y <= [$cover yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered || ![llength $centres]} continue
+    set distance [nearest_spare $x $y]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_at [format "%.1f %.1f" [microns $x] [microns $y]]
+    }
+  }
+}
+set spare_reach [expr {$level eq "tile" ? 20.0 : 30.0}]
+judge [expr {[llength $centres] && $farthest <= $spare_reach}] [format "every free row site within %.0f um of a spare group (farthest %.1f um, at %s)" $spare_reach $farthest $farthest_at]
 
 if {$level eq "tile"} {
 
   # UTILIZATION
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  judge [expr {$utilization >= 53.0 && $utilization <= 63.0}] [format "placed utilization %.1f%% within 58%% +- 5" $utilization]
+  judge [expr {$utilization >= 53.0 && $utilization <= 63.0}] [format "placed utilization %.1f%% within 58%% +- 5 (%.1f%% without the spares)" $utilization [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
 
   # PINS ON THE SPINE EDGE
   set stray {}
@@ -167,6 +249,19 @@ if {$level eq "top"} {
     }
   }
   judge [expr {[llength $wrong] == 0}] "ports on their edges ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
+
+  # SPARES AT THE RING AND BEAM OUTPUT REGISTERS
+  foreach {prefix what} {u_control.u_ring_regs. "ring registers" u_output. "beam output registers"} {
+    set farthest 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} continue
+      set box [$inst getBBox]
+      set farthest [expr {max($farthest, [nearest_spare [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]])}]
+      incr count
+    }
+    judge [expr {$count > 0 && $farthest <= 30.0}] [format "every one of the %d %s within 30 um of a spare group (farthest %.1f um)" $count $what $farthest]
+  }
 }
 
 puts "$checked checked, $failures failed"

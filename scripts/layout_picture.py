@@ -11,7 +11,8 @@ parser = argparse.ArgumentParser(
     usage="$PYTHON_EXE scripts/layout_picture.py [options] GDS DEF PNG",
     description="Renders a routed level's GDS with KLayout as a PNG, which is a generated file. It draws blocks "
                 "with their standard cells, RAM outlines from their LEF, the level's own standard cells, its "
-                "signal pins, and the clock nets of one non-default rule with their drivers. Supply, fill and tap "
+                "signal pins, the spare cells at every level, and the clock nets of one non-default rule with their "
+                "drivers. Supply, fill and tap "
                 "cells and all other routing are left out. The DEF gives only net names, rules and drivers.")
 parser.add_argument("gds", metavar="GDS")
 parser.add_argument("def_file", metavar="DEF")
@@ -34,6 +35,7 @@ OTHER_MACRO = (0x9a7fc0, 0x3b2a5a)
 CLOCK_WIRES = 0x0a7d2c
 TREE_WIRES = 0x3fa35a
 CLOCK_CELLS = (0x2ee65c, 0x003a10)
+SPARE_CELLS = (0xd81b8c, 0x5a0036)
 PINS = 0x202020
 HIDDEN_CELLS = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 ROUTING_LAYERS = (19, 20, 30, 40, 50, 60, 70, 80, 90)
@@ -121,6 +123,23 @@ for instance in top.each_inst():
 if found != clock_drivers:
     sys.exit(f"layout_picture: clock drivers not in the GDS: {' '.join(sorted(clock_drivers - found))}")
 
+# SPARE CELLS
+# Spare cells are named spare_*, in the level and inside its blocks, and each gets a marker of about 4 pixels.
+spare_layer = layout.layer(1005, 0)
+spare_marker = int(4 * pixel / layout.dbu)
+spares = 0
+iterator = top.begin_instances_rec()
+while not iterator.at_end():
+    instance = iterator.current_inst_element().inst()
+    name = instance.property(1) if instance.prop_id else None
+    if name and str(name).startswith("spare_"):
+        box = instance.bbox().transformed(iterator.trans())
+        centre = box.center()
+        top.shapes(spare_layer).insert(db.Box(centre.x - spare_marker // 2, centre.y - spare_marker // 2,
+                                              centre.x + spare_marker // 2, centre.y + spare_marker // 2))
+        spares += 1
+    iterator.next()
+
 # RAM OUTLINES
 # The kit has no layout for its fake RAMs, so their cells are empty in the GDS and their LEF size is drawn instead.
 sizes = {}
@@ -178,6 +197,7 @@ for name, layer_index in macro_layers.items():
 show((1003, 0), TREE_WIRES, TREE_WIRES)
 show((1002, 0), CLOCK_WIRES, CLOCK_WIRES, 2)
 show((1001, 0), *CLOCK_CELLS)
+show((1005, 0), *SPARE_CELLS)
 show(OUTLINE, 0x000000, 0x000000, levels=(0, 1), hollow=True)
 show((1004, 0), PINS, PINS, 3)
 for cell in layout.each_cell():
@@ -199,4 +219,4 @@ header_end = 8 + 8 + struct.unpack(">I", data[8:12])[0] + 4
 with open(arguments.png, "wb") as picture:
     picture.write(data[:header_end] + chunk + data[header_end:])
 print(f"layout_picture: {arguments.png} {arguments.width} x {height}, {len(clock_nets)} clock nets, "
-      f"{len(found)} clock drivers, macros drawn from LEF: {' '.join(sorted(macro_layers)) or 'none'}")
+      f"{len(found)} clock drivers, {spares} spare cells, macros drawn from LEF: {' '.join(sorted(macro_layers)) or 'none'}")

@@ -23,8 +23,21 @@ proc read_constraints {file} {
 # asynchronous_inputs, left out of the input delay check, and must each start a timed path.
 proc check_constraints {{asynchronous_inputs {}}} {
   # check_setup returns 1 when it finds nothing.
-  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -multiple_clock -loops \
-    -generated_clocks]
+  set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock -loops -generated_clocks]
+
+  # Spare flops have their clock tied low, so they alone may stand unclocked.
+  set unclocked {}
+  foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+    foreach pin [lrange $error 1 end] {
+      if {![string match spare_* $pin]} {
+        lappend unclocked $pin
+      }
+    }
+  }
+  if {[llength $unclocked]} {
+    puts "unclocked register pins: [join [lrange $unclocked 0 9] {, }]"
+    set clean 0
+  }
 
   # The arguments of check_timing_cmd are the flags of check_setup in its own order, here -no_input_delay alone.
   set undelayed {}

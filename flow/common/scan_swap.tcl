@@ -7,7 +7,7 @@ proc scan_twin {master_name} {
   return "SDF${edge}x${drive}_$suffix"
 }
 
-# Replaces every plain flop by its twin in place, under the same name. SE joins enable_net.
+# Replaces every plain flop but the spares by its twin in place, under the same name. SE joins enable_net.
 # SI is tied to the flop's own QN until the chains are stitched, so that no input floats.
 proc swap_scan_flops {enable_net} {
   set db [ord::get_db]
@@ -18,7 +18,7 @@ proc swap_scan_flops {enable_net} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
-    if {[$master getType] ne "CORE"} continue
+    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
     set master_name [$master getName]
     if {[string match SDF* $master_name] || [string match ICG* $master_name]} continue
     set twin_name [scan_twin $master_name]

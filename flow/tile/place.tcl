@@ -2,6 +2,7 @@ source flow/common/asap7.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
 source flow/common/clock_gates.tcl
+source flow/common/spares.tcl
 
 set build $::env(TILE_BUILD)
 set reports $build/reports
@@ -21,18 +22,31 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 buffer_ports -inputs -outputs
 
+# SPARE CELLS
+# Fifteen groups on a 5 x 3 grid over the core put every point of it within 15 um of a group.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set points {}
+for {set column 0} {$column < 5} {incr column} {
+  for {set row 0} {$row < 3} {incr row} {
+    lappend points [list [expr {[$core xMin] + (2 * $column + 1) * [$core dx] / 10}] \
+      [expr {[$core yMin] + (2 * $row + 1) * [$core dy] / 6}]]
+  }
+}
+place_spare_groups $points
+
 # GLOBAL PLACEMENT
 
 global_placement -timing_driven -routability_driven -density 0.70
 
 # SCAN FLOPS
 
-set block [ord::get_db_block]
 swap_scan_flops [[$block findBTerm scan_en] getNet]
 
 # CLOCK GATES
+# Each gate is cloned per cluster of its flops and placed on them, before the chains are stitched by location.
 
-place_clock_gates
+clone_clock_gates
 
 # SCAN CHAINS
 

@@ -183,9 +183,11 @@ estimate_parasitics -placement
 
 # CLOCK PIN SLEW
 # Every clock driver that feeds registers or clock gates is taken up its size ladder until the slew at its sinks
-# at TT is at most 40 ps, and split when the largest size is not enough. Routing added up to 18% to the estimate
-# (59.6 ps at a flop behind an ICGx4 that drove 24 flops), and sign-off allows 60 ps, so 40 ps leaves at least 10%
-# of the limit after routing. The tree's leaf buffers drove up to 16 clock gates over 65 um and reached 73 ps.
+# at TT is at most 40 ps, and a leaf buffer is split when the largest size is not enough. Routing added up to 18%
+# to the estimate (59.6 ps at a flop behind an ICGx4 that drove 24 flops), and sign-off allows 60 ps, so 40 ps
+# leaves at least 10% of the limit after routing. The tree's leaf buffers drove up to 16 clock gates over 65 um and
+# reached 73 ps. Clock gates are not split, since a copy beside its gate left the far flops far (run rel-3). Their
+# flops are clustered at placement instead, and a gate still over 46 ps at ICGx5 stops the stage.
 set ::size_ladders {
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
   {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
@@ -296,7 +298,7 @@ proc repair_clock_slew {target} {
         $inst swapMaster [$db findMaster $larger]
         incr resized
         incr changed
-      } elseif {[string match ICG* [[$inst getMaster] getName]] || [regexp {^clk(buf|_ram)_} [$inst getName]]} {
+      } elseif {[regexp {^clk(buf|_ram)_} [$inst getName]]} {
         set done [split_clock_driver $inst $output]
         incr split $done
         incr changed $done

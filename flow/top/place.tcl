@@ -69,6 +69,19 @@ proc place_at_centre {inst} {
 
 place_at_centre [driving_register [[$block findInst u_tile0] findITerm run]]
 
+# SPARE CELLS
+# Fifteen groups along the spine's centre line, 28.7 um apart, put every free row site of the spine within 30 um
+# of one. A group whose point falls on a RAM goes to the nearest free rows beside it.
+source flow/common/spares.tcl
+set die [$block getDieArea]
+set spare_groups 15
+set points {}
+for {set group 0} {$group < $spare_groups} {incr group} {
+  lappend points [list [expr {[$die xMin] + (2 * $group + 1) * [$die dx] / (2 * $spare_groups)}] \
+    [expr {([$die yMin] + [$die yMax]) / 2}]]
+}
+place_spare_groups $points
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
@@ -145,6 +158,13 @@ foreach port {scan_in[16] scan_in[17] scan_in[18]} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port -location [list [microns $x] [microns $y]] \
     -buffer_name scan_in_buffer -net_name scan_in_net
 }
+
+# CLOCK GATE CLONES
+# A gate with many flops spread wide kept its far flops on a long wire, which the tree stage's resize and split
+# could not mend (175.5 ps at TT after routing in run rel-3). Each gate is cloned per cluster of its flops here,
+# so that the tree builder reaches and balances every clone.
+source flow/common/clock_gates.tcl
+clone_clock_gates
 
 # DESIGN REPAIR
 # Functional mode holds scan_en at 0, which hides its fanout of every scan flop from repair_design. It is
