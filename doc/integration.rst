@@ -373,10 +373,13 @@ and, in the tile, south to north within a column) holds
 ``nand1``, ``nor0`` and ``nor1``, ``xor0``, ``mux0``, ``aoi0``, ``oai0`` and
 ``flop0`` to ``flop2``, with the tie cell ``spare_NN_tie`` on the net
 ``spare_NN_tie_lo``. The nearest free cell of a kind is the one whose
-location lies nearest the logic being changed. To use it, the ECO
-disconnects each input that the fix needs from the tie net and connects it
-to the fix's net, connects the output, and clears the cell's dont_touch
-mark. Inputs that the fix does not use stay tied. The nets whose pins
+location lies nearest the logic being changed. The combinational spares
+and the tie nets are marked dont_touch, and the database refuses to
+disconnect a pin of either (ODB-0370, ODB-0372), so the ECO first clears
+the mark on the cell it takes and on its group's tie net. It then
+disconnects each input that the fix needs from the tie net, connects it to
+the fix's net, connects the output, and sets the tie net's mark again.
+Inputs that the fix does not use stay tied. The nets whose pins
 changed then lose their wires and are routed again (incremental global
 route, then detailed route), and ``signoff`` judges the result against the
 routed database with ``[frozen]`` keeping ``base_layers``, so that no

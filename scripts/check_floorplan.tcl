@@ -84,6 +84,9 @@ dict for {group cells} $groups {
 }
 proc nearest_spare {x y} {
   global centres
+  if {![llength $centres]} {
+    return inf
+  }
   set best ""
   foreach centre $centres {
     set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
@@ -118,7 +121,7 @@ foreach row [$block getRows] {
         break
       }
     }
-    if {$covered || ![llength $centres]} continue
+    if {$covered} continue
     set distance [nearest_spare $x $y]
     if {$distance > $farthest} {
       set farthest $distance
