@@ -57,12 +57,20 @@ floorplan-top:
 	LEVEL=top ODB=$(CHECK_TOP_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # FULL SIGN-OFF, OUTSIDE CI
-# Each level is rebuilt to GDS, its ECO stage included, and signed off, the tile first since the top reads its
-# views and its verdict. The project's own checks then run on the final databases and netlists.
-.PHONY: signoff
+# Each level is rebuilt to GDS, its ECO stage included, and signed off. The tile's sign-off runs beside the top's
+# flow, which reads only its views, and ends long before the top's sign-off, which reads its verdict. The project's
+# own checks run beside the top's sign-off, on the final databases and netlists, one at a time.
+.PHONY: signoff signoff-tile signoff-top checks-final
 signoff:
 	$(MAKE) --no-print-directory tile-finish tile-abstract
+	$(MAKE) --no-print-directory -j2 signoff-tile top-finish
+	$(MAKE) --no-print-directory -j2 signoff-top checks-final
+
+signoff-tile:
 	signoff run signoff/bf_tile.toml --out $(BUILD)/signoff/bf_tile
-	$(MAKE) --no-print-directory top-finish
+
+signoff-top:
 	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top
-	$(MAKE) --no-print-directory checks CHECK_TILE_ODB=$(TILE)/final.odb CHECK_TOP_ODB=$(TOP)/final.odb
+
+checks-final:
+	$(MAKE) --no-print-directory -j1 checks CHECK_TILE_ODB=$(TILE)/final.odb CHECK_TOP_ODB=$(TOP)/final.odb
