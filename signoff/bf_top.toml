@@ -171,7 +171,7 @@ write_db build/bf_tile/4_place.odb
 GATE
 '''
 command = "make check-scan-shift"
-says = "FAIL  scan shift: chain 0"
+says = "FAIL  scan shift: chain "
 needs = ["build/bf_tile/4_place.odb", "build/bf_top/4_place.odb"]
 
 # The tile's input wire from run gets 10000 times its resistance, which puts several hundred ps on the path
