@@ -137,7 +137,7 @@ set db [ord::get_db]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regsub {_L$} [$master getName] _SL fast]} continue
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regsub {_L$} [$master getName] _SL fast]} continue
   if {[incr count] % 2} {
     $inst swapMaster [$db findMaster $fast]
   }
