@@ -335,7 +335,9 @@ middle of the spine.
 ECO capacity
 ------------
 
-Both levels carry spare cells for a metal-only fix. Each group holds three
+Both levels carry spare cells for a metal-only fix from the rebuild for
+release 1.2 on (runs tile-r3 and top-r7); release 1.1 and the hand-off views
+above have none. Each group holds three
 ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x1``,
 one ``AO22x1`` (a mux with an inverter on its select), one ``AOI22x1``, one
 ``OAI22x1`` and three ``DFFHQNx1``, all in LVT, with one ``TIELOx1`` that

@@ -239,5 +239,25 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - ECO stage 19.1 min (rel-4 29.4); clock pin slew 47.4 ps; IR 1.89% and 1.72%; 160.3 mW; 121 minutes
+   * - tile-r3
+     - bf_tile
+     - 41da96f; spare cells, clock gate clones and the route stage's net rename (commit aa02b64) at ``THREADS=8``
+     - GDS and sign-off: SIGNOFF PASS, record renewed
+     - +61.3
+     - 0
+     - +16.7, FF +6.2
+     - none
+     - 0 router, 0 DRC beyond stock
+     - 255 spares; clock pin slew 46.4 ps; IR 0.25% and 0.27%; 10.43 mW
+   * - top-r7
+     - bf_top
+     - 41da96f, tile-r3 views; spare cells, clock gate clones, lifted upper row, ECO rule check (commits aa02b64 to this record's) at ``THREADS=8``
+     - GDS and sign-off: 29 passed, ``faults`` failed on a fault's expected line (record Release 1.2 rebuild); record renewed
+     - +82.3
+     - 0
+     - +24.3, FF +7.3
+     - none
+     - 0 router, 0 DRC beyond stock
+     - 255 spares, 68 clones; clock pin slew 47.6 ps; IR 1.94% and 1.74%; 161.5 mW; ECO 243 hold buffers, 22 shapes below the clock rule reported
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild.

@@ -303,11 +303,14 @@ incremental route takes most of a full route's time; what it gains is that
 19,244 of the 19,865 nets keep their wires. On the routed ECO databases of
 run top-r6 and of the release run rel-5, with the rules put back, the
 router's own check (``check_drc``, whole die, run by hand) gave the same 152
-markers, none on any of the 37 nets that carry a clock
-rule, so no new wire stands closer to them than their double spacing. The
-check gives as many on rel-4's database after its full route (160, none on
-those nets): single-net, end-of-line and corner markers of a database as
-read back, which sign-off's DRC passes.
+markers, none on any of the 37 nets that carry a clock rule. The check
+gives as many on rel-4's database after its full route (160, none on those
+nets): single-net, end-of-line and corner markers of a database as read
+back, which sign-off's DRC passes. That check applies a net's rule only
+inside a routing worker, so it could not show a wire closer than double
+spacing. Measured on the stored shapes later (record Release 1.2 rebuild,
+section ECO route and the clock rule), rel-5's ECO left 60 shapes on 7 of
+those nets at the layer's own spacing against wires that the ECO routed.
 
 Run top-r6 ran the ECO and finish of commit 0423dc8 on run rel-4's routed
 database (``THREADS=7``, tile and sign-off of the tile from rel-4), then the
