@@ -310,7 +310,7 @@ Both levels were signed off on their final databases (``signoff run
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS
-     - 29 passed, ``faults`` failed (below)
+     - SIGNOFF PASS, 31 passed (first run: ``faults`` failed, below)
 
 The tile's setup fell by 21 ps: its worst path, from an active tap register
 through a net of fanout 12 into a product register, landed on a new
@@ -342,4 +342,8 @@ written before the spares and the clones:
   and its build stopped on a spare (``ODB-0368 Attempt to change master of
   dont_touch instance spare_00_inv1``), which is no catch. The build now
   passes over dont_touch cells.
+
+With both corrected, ``signoff run --only faults`` passed 5 of 5, and the
+top's whole sign-off on the same databases gave ``SIGNOFF PASS bf_top: 31
+passed; not applicable: frozen, antenna, rebuilt``, record 17 of 17.
 

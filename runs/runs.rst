@@ -252,7 +252,7 @@ the core.
    * - top-r7
      - bf_top
      - 41da96f, tile-r3 views; spare cells, clock gate clones, lifted upper row, ECO rule check (commits aa02b64 to this record's) at ``THREADS=8``
-     - GDS and sign-off: 29 passed, ``faults`` failed on a fault's expected line (record Release 1.2 rebuild); record renewed
+     - GDS and sign-off: SIGNOFF PASS, 31 passed, record 17 of 17 (the first run failed ``faults`` on two fault definitions, since corrected)
      - +82.3
      - 0
      - +24.3, FF +7.3

@@ -91,12 +91,13 @@ that order has not yet run in one piece.
 
 ## Status
 
-The rebuild's tile gives SIGNOFF PASS (tile-r3: 28 passed, record written).
-Its top passed every check but `faults` (top-r7: 29 passed, record
-written): two planted faults of the project, written before the spares and
-clones, no longer applied as written (see Open), and `signoff run --only
-faults` passed once they were corrected. `make checks` passed on both final
-databases.
+Both levels of the rebuild give SIGNOFF PASS: tile-r3 with 28 passed and
+its record written, and top-r7 with 31 passed and record 17 of 17, on the
+configuration of commit e8d43be. `make checks` passed on both final
+databases. The first sign-off of top-r7 failed `faults` only, on two planted
+faults of the project that were written before the spares and clones and no
+longer applied as written (record Release 1.2 rebuild, section Sign-off of
+the rebuild); both were corrected before the passing run.
 
 Closed:
 - The specification, interface document and design review table; the full
@@ -142,14 +143,6 @@ Open and weak points:
   (record Release 1.2 rebuild, section ECO route and the clock rule). A fix
   needs the ECO to route with the rules kept, and the router loses its
   taper marks on read-back, which gives false markers.
-- The top's `faults` check failed in top-r7's sign-off on two planted
-  faults: the scan shift check caught the tile clock gate with its test
-  enable tied to its enable on chain 1, not on chain 0 that the fault's
-  expected line named, and the SLVT fault's build stopped on a dont_touch
-  spare. The line now names any chain and the build passes over dont_touch
-  cells; only `faults` was run again on top-r7 with them, so no full
-  sign-off run of the top has passed on the committed configuration yet
-  (record Release 1.2 rebuild).
 - The top's IR drop on the kit's RAM views is 1.94% on VDD against 2.0%
   (1.89% in rel-5), at a clock tree buffer beside the west tap RAM.
 - The top's worst data slew at SS is 304.3 ps at `place4581/Y` against
