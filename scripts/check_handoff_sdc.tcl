@@ -111,16 +111,26 @@ if {$failed || !$read || $unmatched} {
 }
 
 # CLOCKED REGISTERS
-# Every register of this design takes the rising edge, so a clock pin without one is a register left untimed.
+# Every register of this design takes the rising edge of a clock, so a clock pin without a clock or without a rising
+# arrival is a register left untimed. Both are asked, since a clock pin on an undriven net has no clock but an
+# arrival of 0. The spare flops alone stand unclocked, since their clock pin is on their group's tie net
+# (integration notes, section ECO capacity); a spare flop that an ECO has taken is clocked and counts as any other.
 set registers [all_registers -clock_pins]
-set unclocked 0
+set unclocked {}
+set spares_tied 0
 foreach pin $registers {
-  if {abs([get_property $pin arrival_max_rise]) > 1e20} {
-    incr unclocked
+  if {[llength [get_property $pin clocks]] && abs([get_property $pin arrival_max_rise]) <= 1e20} continue
+  set pin_name [get_full_name $pin]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[string match spare_* $pin_name] && [llength $net] && [regexp {^spare_[0-9]+_tie_lo$} [get_full_name $net]]} {
+    incr spares_tied
+  } else {
+    lappend unclocked $pin_name
   }
 }
-judge [expr {[llength $registers] && !$unclocked}] \
-  "$name: [llength $registers] register clock pins, $unclocked without a rising clock edge"
+judge [expr {[llength $registers] && ![llength $unclocked]}] \
+  "$name: [llength $registers] register clock pins, $spares_tied of them spare flops on their tie net,\
+  [llength $unclocked] others without a rising clock edge[expr {[llength $unclocked] ? ": [lrange $unclocked 0 4]" : ""}]"
 
 # SLACK
 set figures {}
