@@ -8,8 +8,8 @@ beam combiner adds their beams. The ports, ring frames and registers are
 specified in the Saury-BF interface document, whose section Ring holds the
 register map.
 
-Figures in these notes come from the release run rel-5 and its sign-off,
-unless another source is named. The corners are SS (0.63 V, 100 C), TT
+Figures in these notes come from the release run rel-7 (release 1.2) and its
+sign-off, unless another source is named. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Hand-off views
@@ -17,8 +17,8 @@ Hand-off views
 
 ``make views`` writes the views of each level into ``build/handoff/bf_tile/``
 and ``build/handoff/bf_top/``, from the finished databases of the build. The
-views described here were built from run rel-5 (release 1.1, commit
-0423dc8). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
+views described here were built from run rel-7 (release 1.2, commit
+8f89b92). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
 
 .. list-table::
    :header-rows: 1
@@ -101,32 +101,32 @@ cells. Since the drops of the two levels add, it is split between them:
      - its M6 supply pins
      - its cells
      - 1.0% (7 mV)
-     - 0.38%
-     - 0.43%
+     - 0.25%
+     - 0.27%
    * - top
      - the bump points on M9
      - the tile pins and the spine's cells
      - 2.0% (14 mV)
-     - 1.89%
-     - 1.72%
+     - 1.94%
+     - 1.74%
    * - both
      - the bump points on M9
      - the tile's cells
      - 3% (21 mV)
-     - 2.27%
-     - 2.15%
+     - 2.19%
+     - 2.01%
 
-The measured drops are the sign-off figures of rel-5, and the
+The measured drops are the sign-off figures of rel-7, and the
 last row is their sum. Both analyses take their sources as ideal supplies at
 0.70 V. Any drop ahead of the bumps (package, bumps and redistribution) is not
 in these figures and must be held by the chip.
 
-The top's analysis counts each tile with the 10.28 mW of the tile's workload
-run (rel-5) at its supply pins, and each RAM with the power of the kit's
+The top's analysis counts each tile with the 10.43 mW of the tile's workload
+run (rel-7) at its supply pins, and each RAM with the power of the kit's
 view as installed plus the specification's figure: 7.35 mW for each delay RAM
 (5.85 mW and 1.5 mW) and 3.98 mW for each tap RAM (2.98 mW and 1.0 mW). That
 is more than the memories are expected to draw, so the top's drop is
-conservative. On the workload run at TT the top drew 160.3 mW (rel-5). With
+conservative. On the workload run at TT the top drew 161.5 mW (rel-7). With
 the specification's RAM power alone run top-r4's database read 1.41% on VDD
 and 1.55% on VSS. Each RAM has its own M5 and M7 straps over its supply pins
 (specification, section Power grid and IR drop).
@@ -174,20 +174,20 @@ Ports) count from the mean clock arrival at the top's registers:
      - transition at the port, core_clk / ring_clk (ps)
      - port capacitance, core_clk / ring_clk (fF)
    * - SS
-     - 363.3 / 134.5
-     - 35.1 / 32.9
-     - 18.7 / 45.1
-     - 3.31 / 12.44
+     - 354.2 / 121.1
+     - 19.0 / 10.5
+     - 19.4 / 59.0
+     - 3.51 / 15.43
    * - TT
-     - 281.8 / 101.4
-     - 26.0 / 25.9
-     - 13.2 / 30.5
-     - 3.50 / 12.80
+     - 274.7 / 91.3
+     - 13.1 / 8.5
+     - 13.7 / 39.4
+     - 3.69 / 15.79
    * - FF
-     - 235.5 / 83.5
-     - 20.9 / 22.3
-     - 10.4 / 22.1
-     - 3.77 / 13.35
+     - 229.7 / 75.3
+     - 9.4 / 7.7
+     - 10.8 / 27.6
+     - 3.97 / 16.35
    * - limit
      -
      - 47.1 / 500
@@ -195,34 +195,38 @@ Ports) count from the mean clock arrival at the top's registers:
      -
 
 The arrivals are the sign-off figures ``clock_arrival_core_clk_func_*_ns``
-and ``clock_arrival_ring_clk_func_*_ns`` of rel-5, counted from the clock edge
-at the driver's input. Port skew is the spread of the port registers' clock
-around that mean. The transitions are those of the driver at the port in
-top-r2's sign-off timing, and the capacitances are those of top-r2's Liberty
-views; neither was read again on rel-5.
+and ``clock_arrival_ring_clk_func_*_ns`` of rel-7, counted from the clock edge
+at the driver's input. Port skew is sign-off's spread of the port registers'
+clock around that mean. The transitions are the largest rising ones that sta
+gives at the port from the hand-off netlist, SPEF and SDC of mode ``func``
+(the ``BUFx4_ASAP7_75t_L`` driver and the port's wire), and the
+capacitances those of the clock pins in the hand-off Liberty views; both
+were read on rel-6's hand-off, whose files rel-7 rebuilt unchanged but for
+the run name in the SDC headers.
 
 The chip's clock tree must give the converter receivers and the combiner's
 registers their edge at the block's mean register arrival, or the offset comes
 out of the port budgets. Counted from the edges at the ``core_clk`` port, at
-SS an ADC input launched on one edge must reach the pins by 788.3 ps after it
-(363.3 + 425) and hold until 363.3 ps after the next edge. A beam output
-launched on one edge settles by 929.5 ps after it (941.2 + 363.3 - 375) and
-changes no earlier than 363.3 ps after it.
+SS an ADC input launched on one edge must reach the pins by 779.2 ps after it
+(354.2 + 425) and hold until 354.2 ps after the next edge. A beam output
+launched on one edge settles by 920.4 ps after it (941.2 + 354.2 - 375) and
+changes no earlier than 354.2 ps after it.
 
 Every ``core_clk`` register of the tiles and the top together lies within
-74.6 ps at SS and 50.5 ps at FF, against the limit of 100 ps (``make
-check-flat-skew`` on rel-5). Sign-off gives the top's own registers a skew
-of 62.1 ps (rel-5) and each tile's 68.6 ps.
+53.5 ps at SS and 36.3 ps at FF, against the limit of 100 ps (``make
+check-flat-skew`` on rel-7). Sign-off gives the top's own registers a skew
+of 38.9 ps (rel-7) and each tile's 45.0 ps.
 
 The kit limits the clock transition at a register pin to 60 ps at TT. The top
-reached 47.4 ps in rel-5, at ``u_delay1.u_history.q[3]``, and the tile
-50.1 ps. The clocks must reach the ports no slower than the
-transitions in the table.
+reached 47.6 ps in rel-7, at ``u_tap_pipeline.out_data[45]`` behind the leaf
+buffer ``clkbuf_3_7_0_clk_flops_2``, and the tile 46.4 ps, at
+``u_window.shift[1].u_sample.q[11]`` behind a clock gate clone. The clocks
+must reach the ports no slower than the transitions in the table.
 
 Inside the top each tile's clock pin is driven by a ``BUFx24_ASAP7_75t_L``
-from its column's tap. The tile's registers are clocked 146.6 ps (SS),
-107.6 ps (TT) and 85.2 ps (FF) after the edge at its clock port on average,
-with a port skew of 42.2 ps at SS against 47.1 ps (rel-5).
+from its column's tap. The tile's registers are clocked 149.6 ps (SS),
+109.4 ps (TT) and 86.7 ps (FF) after the edge at its clock port on average,
+with a port skew of 25.0 ps at SS against 47.1 ps (rel-7).
 
 Converter inputs of the four blocks
 -----------------------------------
@@ -280,7 +284,7 @@ chip's wiring.
 The ring ports have 5 ns each way, counted from the mean ``ring_clk`` arrival
 at the block's registers. Between two blocks the two budgets fill the whole
 period, so a direct connection rests on the margin beyond them. The sign-off
-of top-r2 left 4.50 ns of setup on the ring outputs and 4.01 ns on the ring
+of rel-7 left 4.51 ns of setup on the ring outputs and 4.02 ns on the ring
 inputs at SS (mode ``shift``, whose ring budgets are those of ``func``), and
 that margin must cover the wire between neighbours and the ``ring_clk`` skew
 between them.
@@ -319,7 +323,7 @@ chain   scan_in       scan_out       clock     flops  contents
 ======  ============  =============  ========  =====  ===================================================
 
 The lengths are those that ``make check-scan-shift`` traced in the final
-netlists of rel-5, where every chain was shifted through. Eight
+netlists of rel-7, where every chain was shifted through. Eight
 synchronizer flops of the top have no scan twin in the kit and are left out
 of the chains. A full load takes 1016 shift cycles. Every link runs from a
 flop's QN to the next flop's SI, so a bit leaves a chain of N flops after N
@@ -335,9 +339,8 @@ middle of the spine.
 ECO capacity
 ------------
 
-Both levels carry spare cells for a metal-only fix from the rebuild for
-release 1.2 on (runs tile-r3 and top-r7); release 1.1 and the hand-off views
-above have none. Each group holds three
+Both levels carry spare cells for a metal-only fix from release 1.2 on;
+release 1.1 has none. Each group holds three
 ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x1``,
 one ``AO22x1`` (a mux with an inverter on its select), one ``AOI22x1``, one
 ``OAI22x1`` and three ``DFFHQNx1``, all in LVT, with one ``TIELOx1`` that

@@ -9,7 +9,8 @@ the tree, a checked ECO route on the clock nets' rule, and the upper tile
 row clear of the router's gcell lines. This record gives each failing case
 before and after. The rebuilt levels were run as tile-r3 and top-r7, both at
 ``THREADS=8`` in one build folder, each stage restarted from the one that
-changed. No clean-checkout release run has been made of them yet.
+changed. Release 1.2 was made from the same flow by run rel-7 (record
+Release runs), whose databases equal these byte for byte.
 
 Spare cells
 -----------

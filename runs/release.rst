@@ -5,6 +5,171 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-7
+---------
+
+Run rel-7 is release 1.2: ``make signoff THREADS=8`` on a clean checkout of
+commit 8f89b92, the flow of run rel-6 with the hand-off check corrected.
+For its first 20 minutes ``signoff run --release`` on rel-6's two levels
+ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 31.5 min (synthesis to abstract and views)
+     - 7.6 min, beside the top's flow
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 56.1 min (synthesis to finish), of which the ECO stage 21.1 min
+     - 16.7 min, beside ``make checks`` (9.3 min)
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 104.5 minutes (15:59:50 to 17:44:20 UTC). ``make checks``
+passed every check: SLVT share 14.4% of 234,084 cells (tile 15.3%, top
+3.9%); the four-state simulation after reset; the ring reset synchronizer
+(passes on the RTL, catches stage2 left unreset); the scan shift through
+all 19 chains (17,496 flops); both floorplans, with their spare judges (15
+groups and 255 cells a level, farthest free row site 14.7 um in the tile
+and 29.8 um in the spine); flat timing at SS (setup +61.3 ps, hold
++16.8 ps) and FF (setup +231.3 ps, hold +6.2 ps), with ``run`` at +96.5 ps
+setup and +286.3 ps hold at SS and +423.2 ps and +141.3 ps at FF, and
+``swap`` at +448.8 ps and +137.2 ps at SS and +631.6 ps and +63.1 ps at FF;
+flat core_clk skew 53.5 ps at SS and 36.3 ps at FF over 17,323 registers.
+
+Every database of both levels, the tile's LEF and Liberty views and both
+netlists are byte for byte those of rel-6, and so of tile-r3 and top-r7;
+the SPEF files differ only in their date line, and ``strmcmp`` found both
+GDS files equal to rel-6's. The tile's flow took 31.5
+minutes against 25.7 in rel-6, since the two ``--release`` runs shared the
+cores with it.
+
+The top's route stage printed ``gcell lines: none through a tile pin``.
+Its ECO found 238 hold endpoints and put in 243 hold buffers and 2 repair
+buffers, routed 488 nets that had lost their wires, changed 16 kept wires
+(no clock net) and made no DRT-1231 retry; its detailed route took
+19.3 minutes. Its check of the clock nets' rule found no router marker
+on those nets and reported 22 shapes below the rule beside wires that it
+routed, as in top-r7. The router's check over the spine found 164 markers
+on other nets (116 end-of-line keep-out, 30 spacing, 11 end-of-line
+spacing, 5 corner spacing, 2 minimum width, on M2 to M5). A probe ran the
+same check on rel-6's first-route database, before any ECO, whose own
+detailed route had ended with 0 violations: it found the same 164 markers,
+so the ECO did not make them. Sign-off's DRC passes on the GDS; we did not
+examine each marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bf_tile
+     - bf_top
+   * - setup SS / TT / FF, func (ps)
+     - +61.3 / +244.8 / +311.6
+     - +82.3 / +204.3 / +271.8
+   * - hold SS / TT / FF, func and shift (ps)
+     - +16.7 / +11.6 / +6.2
+     - +24.3 / +15.3 / +7.3
+   * - setup SS / TT / FF, shift (ps)
+     - +5,642.6 / +5,743.1 / +5,798.6
+     - +4,022.5 / +4,218.1 / +4,321.9
+   * - worst setup at SS
+     - ``active_tap[1]`` to ``beam_fir[0]`` product
+     - ``adc_valid[1]`` to ``u_port.run``
+   * - worst hold at FF
+     - ``word0_tap[3]`` shadow tap to ``u_window.shift[15]`` SI
+     - ``ring_in_valid`` to ``u_control.u_ring_if.stage_valid[0]``
+   * - clock pin slew at TT
+     - 46.4 ps, ``u_window.shift[1].u_sample.q[11]`` behind a clock gate clone (ICGx1, 5 flops)
+     - 47.6 ps, ``u_tap_pipeline.out_data[45]`` behind ``clkbuf_3_7_0_clk_flops_2`` (BUFx12f, 12 flops)
+   * - drop VDD / VSS
+     - 0.25% / 0.27%
+     - 1.94% / 1.74% (kit's RAM views)
+   * - power at TT, workload run
+     - 10.43 mW
+     - 161.5 mW with the tiles
+   * - cells placed (spares, clock gate clones), cell area
+     - 27,031 (255, 54), 3,597.3 um2
+     - 17,836 (255, 68), 2,307.9 um2
+   * - utilization placed / routed, with and without spares
+     - 58.8% and 58.3% / 59.2% and 58.7%
+     - not applicable
+   * - worst data slew at SS
+     - 256.1 ps, a clock gate clone's ``SE``
+     - 304.3 ps, ``place4581/Y``
+
+After the run, on its build: ``make views THREADS=4`` built both hand-offs
+(``HANDOFF_TILE_RUN=rel-7 HANDOFF_TOP_RUN=rel-7``) in 3.1 minutes, ``make
+check-handoff`` passed all eight sessions (each level: 45 spare flops on
+their tie net, no other register without a clock), and ``signoff run
+--release`` gave SIGNOFF PASS on bf_tile (29 passed, record 16 of 16) and
+on bf_top (31 passed, record 17 of 17), each with its own ``--out``.
+runs/signoff.csv was not written again: rel-7's sign-off figures equal the
+rows that tile-r3 and top-r7 recorded, to the file's six digits. The layout
+pictures in runs/ were drawn from tile-r3's and top-r7's GDS, which equal
+rel-7's.
+
+Run rel-6
+---------
+
+Run rel-6 was the first attempt at release 1.2: ``make signoff THREADS=8`` on
+a clean checkout of commit e062d7a, the flow of runs tile-r3 and top-r7
+(record Release 1.2 rebuild). Nothing else ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 25.7 min (synthesis to abstract and views)
+     - 7.4 min, beside the top's flow
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 56.8 min (synthesis to finish), of which the ECO stage 22.8 min
+     - 18.3 min, beside ``make checks`` (10.6 min)
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 101 minutes (14:03:47 to 15:44:51 UTC), and ``make checks``
+passed every check with the figures of the rebuild. Every database of both
+levels, the tile's LEF and Liberty views and the top's netlist are byte for
+byte those of tile-r3 and top-r7, and ``strmcmp`` found both GDS files equal
+to theirs. The top's route stage printed ``gcell lines: none through a tile
+pin``, and its ECO made no DRT-1231 retry (0 in the log); its detailed route
+took 20.8 minutes (22.8 in top-r7, on the same database).
+
+``make views THREADS=4`` then built both hand-offs in 3.4 minutes, but
+``make check-handoff`` failed in all eight sessions:
+
+::
+
+  FAIL  bf_tile func SS: 1956 register clock pins, 45 without a rising clock edge
+  FAIL  bf_top func SS: 2279 register clock pins, 45 without a rising clock edge
+
+The 45 are each level's spare flops, whose clock pins are on their group's
+tie net by design. The hand-off check had not been run on a build with
+spares. It now counts a spare flop on its tie net apart and fails on any
+other register clock pin without a clock. A probe showed a second gap: a
+clock pin on an undriven net has an arrival of 0 and no clock, so the old
+check counted it as clocked; the check now asks for the pin's clock as
+well. On rel-6's hand-off the corrected check passed all eight sessions
+(``2279 register clock pins, 45 of them spare flops on their tie net, 0
+others without a rising clock edge``), and on a copy of the top's netlist
+with ``u_port.run``'s clock moved to a tie net and one spare flop's clock
+on an undriven net it failed, naming both pins. That correction is commit
+8f89b92, and release 1.2 was made again from it as run rel-7. The databases
+do not depend on the check, so rel-7 rebuilt the same ones.
+
+``signoff run --release`` on rel-6's build, each level with its own
+``--out``, gave ``SIGNOFF PASS bf_tile: 29 passed`` and ``SIGNOFF PASS
+bf_top: 31 passed``; both ran beside the first 20 minutes of rel-7.
+
 Run rel-5
 ---------
 

@@ -259,5 +259,25 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - 255 spares, 68 clones; clock pin slew 47.6 ps; IR 1.94% and 1.74%; 161.5 mW; ECO 243 hold buffers, 22 shapes below the clock rule reported
+   * - rel-6
+     - both
+     - 41da96f; flow and sign-off of commit e062d7a (spare cells, clones, lifted row, ECO rule check)
+     - ``make signoff THREADS=8`` on a clean checkout: SIGNOFF PASS on both levels, ``make checks`` passed; ``make check-handoff`` failed on the spare flops
+     - tile +61.3, top +82.3
+     - 0
+     - tile +16.7, FF +6.2; top +24.3, FF +7.3
+     - none
+     - 0 router, 0 DRC beyond stock
+     - databases equal tile-r3's and top-r7's; ECO detailed route 20.8 min, no DRT-1231 retry; 101 minutes
+   * - rel-7
+     - both
+     - 41da96f; flow and sign-off of commit 8f89b92 (release 1.2, hand-off check corrected)
+     - ``make signoff THREADS=8`` on a clean checkout: SIGNOFF PASS on both levels, ``make checks``, ``make views``, ``make check-handoff`` and ``signoff run --release`` passed
+     - tile +61.3, top +82.3
+     - 0
+     - tile +16.7, FF +6.2; top +24.3, FF +7.3
+     - none
+     - 0 router, 0 DRC beyond stock
+     - release 1.2; databases equal rel-6's; ECO detailed route 19.3 min, no DRT-1231 retry; 104.5 minutes
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild.

@@ -9,7 +9,7 @@ beams per input are summed into two complex 16-bit beams per cycle. The top
 level, `bf_top`, holds ten SRAMs and eight instances of one hardened tile,
 `bf_tile`.
 
-![bf_top routed (run top-r7), rendered from its GDS: eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
+![bf_top of release 1.2 (run rel-7; the picture was rendered from run top-r7's GDS, which `strmcmp` found equal to rel-7's): eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
 
 The design is described in `doc/`: the specification, the interface (ports,
 ring frames and registers), the design review table and integration notes.
@@ -27,77 +27,70 @@ below are a layout addition; the RTL did not change.
 
 ## Targets and results
 
-Two builds are given. Release 1.1 is run rel-5, `make signoff THREADS=8` on a
-clean checkout of commit 0423dc8 (record Release runs). The rebuild is runs
-tile-r3 and top-r7 of the flow now on main (spare cells, clock gate clones,
-the tile's net rename, the lifted upper tile row and the checked ECO route;
-record Release 1.2 rebuild), at `THREADS=8` in one build folder with each
-stage restarted from the one that changed, and their sign-off and `make
-checks`. The rebuild's databases came from commits aa02b64 (tile-r3) and
-the top's flow of this README's commit, whose ECO script differs from the
-one that ran only in its comments. It is not a release: no clean-checkout run has been made of it
-(section Releases). runs/signoff.csv holds the rebuild's rows (`signoff run
---record` on tile-r3 and top-r7). SS is 0.63 V and 100 C, with 5% derates and
-the specified uncertainties. The RAMs have a typical timing view only, so
-every figure on a RAM path at SS and FF is an estimate. The top's IR drop and
-power include the placeholder power of the kit's RAM views (5.85 mW a delay
-RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and 1.0 mW.
+Two releases are given. Release 1.2 is run rel-7, `make signoff THREADS=8` on a
+clean checkout of commit 8f89b92, with spare cells, clock gate clones, the
+tile's net rename, the lifted upper tile row and the checked ECO route
+(records Release runs, section Run rel-7, and Release 1.2 rebuild). Its
+databases are byte for byte those of runs tile-r3 and top-r7, on which the
+changes were closed. Release 1.1 is run rel-5 on commit 0423dc8.
+runs/signoff.csv holds release 1.2's rows. SS is 0.63 V and 100 C, with 5%
+derates and the specified uncertainties. The RAMs have a typical timing view
+only, so every figure on a RAM path at SS and FF is an estimate. The top's IR
+drop and power include the placeholder power of the kit's RAM views (5.85 mW
+a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
+1.0 mW.
 
-| target | required | release 1.1 (rel-5) | rebuild (tile-r3, top-r7) | source |
+| target | required | release 1.2 (rel-7) | release 1.1 (rel-5) | source |
 |---|---|---|---|---|
-| tile setup | 941.2 ps period | +82.6 ps at SS, TNS 0; +267.0 at TT, +329.4 at FF | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | sign-off |
-| tile hold | SS and FF | +19.3 ps at SS, +12.7 at TT, +6.2 at FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | sign-off |
-| top setup | 941.2 ps period | +49.0 ps at SS, TNS 0; +186.4 at TT, +252.3 at FF | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | sign-off |
-| top hold | SS and FF | +23.7 ps at SS, +14.5 at TT, +6.0 at FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | sign-off |
-| shift mode setup, tile and top | 10 ns | +5,616.1 and +4,043.1 ps at SS | +5,642.6 and +4,022.5 ps at SS | sign-off |
-| flat timing, SS | tiles and top together | setup +49.0 ps, hold +19.4 ps | setup +61.3 ps, hold +16.8 ps | `make check-flat-timing` |
-| flat timing, FF | tiles and top together | setup +252.3 ps, hold +6.0 ps | setup +231.3 ps, hold +6.2 ps | `make check-flat-timing` |
-| stall enables, flat | slack through `run` and `swap` | `run` +136.3 ps setup at SS, +167.5 ps hold at FF; `swap` +452.6 ps and +67.2 ps | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `make check-flat-timing` |
-| core_clk skew, tiles and top | at most 100 ps | 74.6 ps at SS, 50.5 ps at FF | 53.5 ps at SS, 36.3 ps at FF | `make check-flat-skew` |
-| clock pin slew at TT | at most 60 ps, 54 ps held | tile 50.1 ps; top 47.4 ps | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | sign-off |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.38% (VDD), 0.43% (VSS); top 1.89% and 1.72% | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | sign-off |
-| power on the workload run, TT | | tile 10.28 mW; top 160.3 mW with the tiles and the kit's RAM views | tile 10.43 mW; top 161.5 mW | sign-off |
+| tile setup | 941.2 ps period | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | +82.6 ps at SS, TNS 0; +267.0 at TT, +329.4 at FF | sign-off |
+| tile hold | SS and FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | +19.3 ps at SS, +12.7 at TT, +6.2 at FF | sign-off |
+| top setup | 941.2 ps period | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | +49.0 ps at SS, TNS 0; +186.4 at TT, +252.3 at FF | sign-off |
+| top hold | SS and FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | +23.7 ps at SS, +14.5 at TT, +6.0 at FF | sign-off |
+| shift mode setup, tile and top | 10 ns | +5,642.6 and +4,022.5 ps at SS | +5,616.1 and +4,043.1 ps at SS | sign-off |
+| flat timing, SS | tiles and top together | setup +61.3 ps, hold +16.8 ps | setup +49.0 ps, hold +19.4 ps | `make check-flat-timing` |
+| flat timing, FF | tiles and top together | setup +231.3 ps, hold +6.2 ps | setup +252.3 ps, hold +6.0 ps | `make check-flat-timing` |
+| stall enables, flat | slack through `run` and `swap` | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `run` +136.3 ps setup at SS, +167.5 ps hold at FF; `swap` +452.6 ps and +67.2 ps | `make check-flat-timing` |
+| core_clk skew, tiles and top | at most 100 ps | 53.5 ps at SS, 36.3 ps at FF | 74.6 ps at SS, 50.5 ps at FF | `make check-flat-skew` |
+| clock pin slew at TT | at most 60 ps, 54 ps held | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | tile 50.1 ps; top 47.4 ps | sign-off |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | tile 0.38% (VDD), 0.43% (VSS); top 1.89% and 1.72% | sign-off |
+| power on the workload run, TT | | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | tile 10.28 mW; top 160.3 mW | sign-off |
 | throughput | 2 beam samples a cycle | 2000 per 1000 cycles | 2000 per 1000 cycles | bench run workload |
 | latency at zero delay | at most 22 cycles | 21 | 21 | bench run latency |
-| tile cells | 26,000 planned | 27,496 synthesized (NTAPS 5) | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | sign-off |
-| top cells of its own | 17,000 planned | 12,198 synthesized, 18,471 placed | 12,198 synthesized; 17,836 placed with 255 spares and 68 clones | sign-off |
-| all cells | about 225,000 | 217,225 in all levels (sign-off), 232,127 with taps | 217,225 in all levels (sign-off's count of the synthesized cells), 234,084 placed with taps | sign-off, `make check-vt` |
-| spare cells | about 1% of each level | none | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | `make floorplan-tile`, `floorplan-top` |
-| tile utilization | 58% | 58.0% placed, 58.4% routed | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | `make floorplan-tile` |
-| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks | the same; upper row lifted 0.181 um off the gcell lines | `make floorplan-top` |
-| SLVT share | at most 32% | 14.5% of 232,127 cells | 14.4% of 234,084 cells (tile 15.3%, top 3.9%) | `make check-vt` |
+| tile cells | 26,000 planned | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | 27,496 synthesized (NTAPS 5), 26,707 placed | sign-off |
+| top cells of its own | 17,000 planned | 12,198 synthesized; 17,836 placed with 255 spares and 68 clones | 12,198 synthesized, 18,471 placed | sign-off |
+| all cells | about 225,000 | 217,225 in all levels (sign-off's count of the synthesized cells), 234,084 placed with taps | 217,225 in all levels (sign-off), 232,127 with taps | sign-off, `make check-vt` |
+| spare cells | about 1% of each level | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | none | `make floorplan-tile`, `floorplan-top` |
+| tile utilization | 58% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | 58.0% placed, 58.4% routed | `make floorplan-tile` |
+| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | 7.968 to 8.016 um, tiles snapped to the M5 tracks | `make floorplan-top` |
+| SLVT share | at most 32% | 14.4% of 234,084 cells (tile 15.3%, top 3.9%) | 14.5% of 232,127 cells | `make check-vt` |
 | DRC and LVS | no error beyond a stock block's | both levels pass | both levels pass | sign-off |
 | mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | the same | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | the same | sign-off |
-| scan chains | 19 at the top ports | 19, all flushed | 19, all flushed (17,496 flops) | `make check-scan-shift` |
+| scan chains | 19 at the top ports | 19, all flushed (17,496 flops) | 19, all flushed | `make check-scan-shift` |
 
 ## Releases
 
-Release 1.1 is the latest release: commit 0423dc8, built by run rel-5, `make
-signoff THREADS=8` on a clean checkout with an empty build folder, 121
+Release 1.2 is the latest release: commit 8f89b92, built by run rel-7, `make
+signoff THREADS=8` on a clean checkout with an empty build folder, 104.5
 minutes for both levels with their sign-off and `make checks` (record
-Release runs, section Run rel-5). Its tile and top both gave SIGNOFF PASS,
-and `signoff run --release` on that build gave SIGNOFF PASS on both. It has
-no spare cell. Release 1.0 was commit 7a2f7ea (run rel-4).
+Release runs, section Run rel-7). Its tile and top both gave SIGNOFF PASS,
+`make views` and `make check-handoff` passed on its build, and `signoff run
+--release` gave SIGNOFF PASS on both levels. It adds spare cells at both
+levels and fixes four defects of release 1.1 at their cause (record Release
+1.2 rebuild). Run rel-6, of commit e062d7a, signed off both levels with the
+same databases, but `make check-handoff` failed on it, on the spare flops,
+which the check had not been written for; commit 8f89b92 corrected the
+check (record Release runs, section Run rel-6).
 
-Release 1.2 is not made. Its flow is on main and both levels of it sign off
-(runs tile-r3 and top-r7), but the clean-checkout run that makes a release
-(`make signoff THREADS=8`, then `make views`, `make check-handoff` and
-`signoff run --release` on its build) has not been run. We estimate it at
-about 2 h 10 min: the top's ECO stage now takes about 27 minutes, of which
-23 are its detailed route. `make signoff` now runs the tile's sign-off
-beside the top's flow and the project's checks beside the top's sign-off;
-that order has not yet run in one piece.
+Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes), with no spare
+cell, and release 1.0 commit 7a2f7ea (run rel-4).
 
 ## Status
 
-Both levels of the rebuild give SIGNOFF PASS: tile-r3 with 28 passed and
-its record written, and top-r7 with 31 passed and record 17 of 17, on the
-configuration of commit e8d43be. `make checks` passed on both final
-databases. The first sign-off of top-r7 failed `faults` only, on two planted
-faults of the project that were written before the spares and clones and no
-longer applied as written (record Release 1.2 rebuild, section Sign-off of
-the rebuild); both were corrected before the passing run.
+Release 1.2 gives SIGNOFF PASS at both levels from its clean-checkout run
+rel-7: bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed
+and record 17 of 17. `make checks` and `make check-handoff` passed on its
+build. Its figures are those of this README's table, from rel-7.
 
 Closed:
 - The specification, interface document and design review table; the full
@@ -126,19 +119,23 @@ Closed:
   and 47.6 ps in the top.
 - The upper tile row stands midway between the router's gcell lines, which
   the route stage checks (700 pins crossed on rel-5's database, none on
-  top-r7). The ECO route of top-r7 met no DRT-1231 and made no retry.
+  top-r7 and rel-7). The ECO routes of top-r7, rel-6 and rel-7 met no
+  DRT-1231 and made no retry.
 - The ECO stage checks the clock nets' double-spacing rule itself after its
   route, since the router's `check_drc` does not apply it. It stops on a
   router marker on those nets, on a changed clock wire and on a shape below
   the rule beside anything that the ECO did not route; it stopped on a
   planted wire and passes without it.
+- `make check-handoff` counts the spare flops, whose clocks are tied, apart
+  from the other registers, and fails on a register clock pin without a
+  clock, an undriven one included (record Release runs, section Run
+  rel-6).
 
 Open and weak points:
-- Release 1.2 has no clean-checkout run (section Releases).
 - The ECO route leaves wires that it routed at the layer's own spacing
   beside the clock nets' double-spacing rule: 22 shapes of 10 clock nets
-  beside 9 nets in top-r7, and 60 in rel-5, which the hand-run check had
-  missed. Routing those nets again under the trunk's rule left the same 22
+  beside 9 nets in release 1.2 (as in top-r7), and 60 in rel-5, which the
+  hand-run check had missed. Routing those nets again under the trunk's rule left the same 22
   places, most of them at pin access. The stage reports them and goes on
   (record Release 1.2 rebuild, section ECO route and the clock rule). A fix
   needs the ECO to route with the rules kept, and the router loses its
@@ -149,8 +146,14 @@ Open and weak points:
   320 ps.
 - Hold at FF is +7.3 ps in the top, at `ring_in_valid`, and +6.2 ps in the
   tile; the RAM paths are estimates on the RAMs' typical view.
-- The ECO route takes 23 minutes however few nets it routes, since the
-  router builds its workers over the whole die in each pass.
+- The ECO route takes 21 to 23 minutes however few nets it routes, since
+  the router builds its workers over the whole die in each pass.
+- The router's own check (`drt::check_drc`), which the ECO stage runs over
+  the spine, finds 164 markers on signal nets (116 end-of-line keep-out,
+  30 spacing, 11 end-of-line spacing, 5 corner spacing, 2 minimum width on
+  M2 to M5). The same 164 stand on the first route's database before the
+  ECO, whose detailed route ended with no violation, and sign-off's DRC
+  reports no error; we have not examined each of them.
 - Mutants that survive the bench:
   - top: the ring reset synchronizer's second stage left without its reset.
     The sign-off command's mutation simulation (its Yosys netlist in
