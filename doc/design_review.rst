@@ -136,3 +136,63 @@ specification now carries and the test or run that must show it.
      - A load waits for a token at most 64 cycles and then ends without
        words, setting ``load_abandoned``.
      - bench run ``swap``: a load with the converters stopped after a strobe
+
+Release 1.3 change
+------------------
+
+The plan of the beam saturation status (specification, section Release 1.3
+change) was read once more for faults across operation, resets, mode
+changes and budgets, with only the requirements and the plan. Two cases
+failed on it and the plan carries both fixes. A third came up while the
+change was mapped onto the output stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The nearest ``core_clk`` leaf at the east end is a clock gate output
+       closed by ``run``. After a clamp the converters pause and
+       ``ring_rst_n`` is pulsed alone: the ring half and bit 12 clear, but
+       the toggle flop sees no edge and keeps 1, so after the reset the ring
+       half sees a change and bit 12 reads 1 with no sample sent. With only
+       the detect flop gated, it holds 1 through a stall, the toggle sends
+       again every round trip, and a write of 1 to bit 12 is undone within
+       about 35 cycles.
+     - high
+     - Every new flop is clocked from an ungated net of its own clock,
+       driven by a clock buffer or inverter and never by a clock gate, as
+       its RTL is ungated. The ECO stage checks the driver of each chosen
+       net and stops on a clock gate.
+     - bench run ``beam_saturated``: a clamp, then a stall with a ring reset
+       alone and a read of ``STATUS``, and a write of 1 during a stall;
+       equiv on the ECO netlist (clock of each new flop); the ECO record's
+       clock net and driver of each new flop
+   * - With the core half at the east end and the ring half at the centre,
+       the toggle, the echo and the ring reset cross 145 to 230 um of spine
+       from x1 outputs with no repeater: about 25 to 45 fF and several
+       hundred ps of transition at SS, over the 320 ps limit, with no
+       repair cell in a metal-only change.
+     - medium
+     - Only the registered event crosses the spine, as one ``core_clk`` path
+       repeated by spare buffers. The whole event synchronizer and the
+       sticky bit sit at the centre beside the existing synchronizers.
+     - sign-off slew, capacitance and setup on ``bf_top_beam_sat``; the ECO
+       record's length, load and slew of each new net
+   * - The output stage's clamp decisions are not the clamps of the
+       interface. To keep the increment and the range compare apart, a
+       quotient of 32767 takes the high clamp whether or not it rounds up,
+       and one of -32769 takes the low clamp when it rounds up to exactly
+       -32768. OR-ing the eight decisions would set bit 12 on values that
+       round to exactly full scale.
+     - medium
+     - The event takes each decision with its exact-full-scale case removed
+       (high: also a quotient above 32767 or a round-up; low: not the
+       round-up of -32769), which costs more spare gates at the east end
+       than the plan's one group.
+     - bench run ``beam_saturated``: values that round to exactly 32767 and
+       -32768 in every part leave the bit clear; equiv and rtl on
+       ``bf_top_beam_sat``

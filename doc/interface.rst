@@ -232,7 +232,9 @@ the core domain carries out.
    * - 0x0000
      - ``ID``
      - read
-     - 0xBF01_0000 plus ``NTAPS`` in bits 7:4 and 1 in bits 3:0
+     - 0xBF01_0000 plus ``NTAPS`` in bits 7:4 and the revision in bits
+       3:0: 1 up to release 1.2 (0xBF01_0051), 2 from release 1.3
+       (0xBF01_0052)
    * - 0x0001
      - ``STATUS``
      - read, write 1 to clear sticky bits
@@ -291,10 +293,64 @@ the core domain carries out.
      - ``command_lost``
      - sticky
      - an outstanding command was lost to a core reset
+   * - 12
+     - ``beam_saturated``
+     - sticky, from release 1.3
+     - a beam sample that left with ``beam_valid`` high had a part clamped by
+       the output saturation (below); reads 0 up to release 1.2
 
 Other bits read as zero. Live bits from the core domain are seen through
 synchronizers, a few ``ring_clk`` cycles late. A sticky bit is set by an event
-in either domain and cleared by writing 1 to it in ``STATUS``.
+in either domain and cleared by writing 1 to it in ``STATUS``. Where the event
+and the write of 1 fall in the same ``ring_clk`` cycle, the event wins and the
+bit stays set. A ring reset clears every sticky bit; a core reset clears none.
+
+Beam saturation status
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``STATUS`` bit 12, ``beam_saturated``, tells the controller
+that a beam clipped, so that it can lower the beam gain through the taps.
+
+- Set: by a beam sample that leaves with ``beam_valid`` high and has any of
+  its four 16-bit parts (beams 0 and 1, real and imaginary) clamped by the
+  output saturation, that is, whose rounded value lies outside -32768 to
+  32767. A part whose value rounds to exactly 32767 or -32768 is not clamped
+  and does not set it.
+- Clear: by writing 1 to bit 12 of ``STATUS``; writing 0 leaves it. An event
+  in the same ``ring_clk`` cycle as the clearing write wins.
+- Delay: the event crosses from ``core_clk`` to ``ring_clk`` through the same
+  event toggle as ``valid_mismatch``, ``swap_during_load`` and
+  ``load_abandoned``. The bit reads set at most five ``ring_clk`` cycles plus
+  two ``core_clk`` cycles after the clamped sample leaves. Events closer
+  together than the crossing's round trip (about five ``ring_clk`` and three
+  ``core_clk`` cycles) merge into one, which for a sticky bit changes nothing,
+  except that an event merged with one that set the bit before a clearing
+  write sets it again when it crosses.
+
+.. list-table:: Where a saturation meets other events
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - clamped sample and a write of 1 to bit 12 in the same ``ring_clk``
+       cycle (the crossed event, that is)
+     - the bit stays set
+   * - stall (``run`` low)
+     - no sample leaves, so none sets the bit: a clamped value held in the
+       output register during a stall does not set it again, and a write of 1
+       during a stall clears it for good. The crossing is clocked through the
+       stall, so an event already on its way still arrives
+   * - swap
+     - no effect of its own: each sample sets the bit or not as it leaves,
+       whichever pointing set made it
+   * - core reset
+     - bit 12 keeps its value. An event that has not crossed yet is dropped;
+       samples stop leaving, so no new event comes until the core has left
+       reset
+   * - ring reset
+     - bit 12 clears, and the crossing's core half is cleared too, so an event
+       in flight is dropped and the bit reads 0 after the reset until a new
+       clamped sample leaves
 
 Commands
 ~~~~~~~~

@@ -1,6 +1,8 @@
 CHECKS := $(BUILD)/own-checks
 CHECK_TILE_ODB ?= $(BUILD)/bf_tile/4_place.odb
 CHECK_TOP_ODB ?= $(BUILD)/bf_top/4_place.odb
+CHECK_DESIGN ?= design.json
+CHECK_SPARES_USED ?=
 FLAT_TILE_NETLIST ?= $(BUILD)/bf_tile/final.v
 FLAT_TILE_SPEF ?= $(BUILD)/bf_tile/final.spef
 FLAT_TOP_NETLIST ?= $(BUILD)/bf_top/final.v
@@ -20,13 +22,13 @@ check-vt:
 # FOUR-STATE SIMULATION AFTER RESET
 
 check-xprop:
-	@timeout 600 python3 scripts/check_xprop.py --work $(CHECKS)/xprop \
+	@timeout 600 python3 scripts/check_xprop.py --design $(CHECK_DESIGN) --work $(CHECKS)/xprop \
 	  || { echo "FAIL  check-xprop did not pass"; exit 1; }
 
 # RING RESET SYNCHRONIZER ON THE RTL AND A MUTANT
 
 check-reset-sync:
-	@timeout 900 python3 scripts/check_reset_sync.py --work $(CHECKS)/reset-sync \
+	@timeout 900 python3 scripts/check_reset_sync.py --design $(CHECK_DESIGN) --work $(CHECKS)/reset-sync \
 	  || { echo "FAIL  check-reset-sync did not pass"; exit 1; }
 
 # SCAN SHIFT OF ALL CHAINS

@@ -48,7 +48,17 @@ judge [expr {$unplaced == 0}] "every instance is placed ($unplaced unplaced)"
 judge [expr {[llength $plain_flops] == 0}] "every rising-edge flop without asynchronous reset but the spares is a scan flop ([llength $plain_flops] left: [lrange $plain_flops 0 4])"
 
 # SPARE CELLS
-# Groups are named spare_NN_*. Each cell is FIRM, its inputs are on its group's tie net and its outputs are open.
+# Groups are named spare_NN_*. Each cell is FIRM, its inputs are on its group's tie net and its outputs are open,
+# but for the cells that a metal-only ECO has used, listed one to a line in the file named by SPARES_USED.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set channel [open $::env(SPARES_USED)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set used_spares $name 1
+  }
+  close $channel
+  judge [expr {[dict size $used_spares] > 0}] "spare cells used by the ECO: [dict size $used_spares]"
+}
 set groups [dict create]
 set spare_area 0.0
 set loose {}
@@ -60,6 +70,10 @@ foreach inst [$block getInsts] {
   dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   if {[$inst getPlacementStatus] ne "FIRM"} {
     lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+  if {[dict exists $used_spares [$inst getName]]} {
+    dict unset used_spares [$inst getName]
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -75,6 +89,8 @@ foreach inst [$block getInsts] {
 set spare_cells [tcl::mathop::+ 0 {*}[lmap {group cells} $groups {llength $cells}]]
 judge [expr {[dict size $groups] > 0}] "spare cells: [dict size $groups] groups, $spare_cells cells with their tie cells, [format %.1f $spare_area] um2"
 judge [expr {[llength $loose] == 0}] "every spare is FIRM, tied and unloaded ([llength $loose] not: [lrange $loose 0 3])"
+judge [expr {[dict size $used_spares] == 0}] "every spare that the ECO lists is a spare ([dict size $used_spares] not:\
+  [lrange [dict keys $used_spares] 0 3])"
 
 set centres {}
 dict for {group cells} $groups {
