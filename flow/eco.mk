@@ -48,6 +48,13 @@ $(ECO)/design_nets.tcl: $(ECO)/nets.stamp
 	python3 eco/beam_sat/find_nets.py --netlist $(TOP)/final.v --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  --tcl $@ --report $(ECO)/design_nets.rpt
 
+# TAPERED PIECES OF THE CLOCK TRUNK
+$(ECO)/tapers.stamp: FORCE $(TOP)/6_1_route.odb
+	@$(STAMP) $@ $(TOP)/6_1_route.odb eco/beam_sat/rule_tapers.tcl flow/top/route_eco.tcl
+
+$(ECO)/rule_tapers.tcl: $(ECO)/tapers.stamp
+	INPUT=$(TOP)/6_1_route.odb OUTPUT=$@ $(TOP_FINISH_OPENROAD) eco/beam_sat/rule_tapers.tcl
+
 # ECO STAGE
 # Release 1.2's routed top, its spare cells connected to the new logic and the changed nets routed again.
 ECO_VIEWS := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/final.spef
@@ -55,14 +62,14 @@ ECO_VIEWS := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $
 .PHONY: eco-route
 eco-route: $(ECO_VIEWS)
 
-$(ECO)/eco.stamp: FORCE $(TOP)/final.odb $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v
-	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v \
+$(ECO)/eco.stamp: FORCE $(TOP)/final.odb $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl \
 	  eco/beam_sat/eco.tcl flow/top/route_eco.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_FINISH_VIEWS) $(TOP_TILE_GDS)
 
 $(ECO_VIEWS) &: $(ECO)/eco.stamp
 	mkdir -p $(ECO)/logs
-	INPUT=$(TOP)/final.odb INPUT_SPEF=$(TOP)/final.spef DESIGN_NETS=$(ECO)/design_nets.tcl \
+	INPUT=$(TOP)/final.odb INPUT_SPEF=$(TOP)/final.spef DESIGN_NETS=$(ECO)/design_nets.tcl RULE_TAPERS=$(ECO)/rule_tapers.tcl \
 	  MAPPED=$(ECO)/logic_mapped.v OUTPUT_DIR=$(ECO) OUTPUT_FAILED=$(ECO)/eco.failed.odb \
 	  TILE_GDS=$(TOP_TILE_GDS) $(subst REPORTS=$(TOP)/reports,REPORTS=$(ECO)/reports,$(TOP_FINISH_OPENROAD)) \
 	  -log $(ECO)/logs/eco.log eco/beam_sat/eco.tcl

@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
 # RULE NETS AT THE START
 # Release 1.2 left shapes of its own ECO's wires below the clock trunk's double spacing. They are measured here
 # with the release's check, which stops on them as they stand beside wires it did not route, so its verdict is
-# kept and its list is the baseline that the route below must not add to.
+# kept and its list is the baseline that the route below must not add to. The trunk's tapered pieces come from
+# release 1.2's first route (rule_tapers.tcl).
 set kept [wire_signatures]
-set tapers [rule_net_tapers $block]
+source $::env(RULE_TAPERS)
 if {![catch {check_rule_nets $kept $tapers $reports/start_rule_nets_drc.rpt $reports/start_rule_nets.odb} err]} {
   puts "rule-carrying nets at the start: none below the rule"
 }
@@ -431,8 +432,13 @@ proc clock_net_figures {net} {
     if {![$iterm isInputSignal]} continue
     lappend slews [get_property [get_pins [$iterm getName]] slew_max]
   }
-  set caps [regexp -inline {Total capacitance: ([\d.]+)-([\d.]+)} [report_net -digits 3 [$net getName]]]
-  return [list [llength $slews] [lindex $caps 2] [tcl::mathfunc::max {*}$slews]]
+  sta::redirect_string_begin
+  report_net -digits 3 [$net getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([\d.]+)-([\d.]+)} $text -> low high]} {
+    error "no capacitance reported for net [$net getName]"
+  }
+  return [list [llength $slews] $high [tcl::mathfunc::max {*}$slews]]
 }
 
 set clock_nets [dict create core_clk [ungated_clock_nets core_clk] ring_clk [ungated_clock_nets ring_clk]]
