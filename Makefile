@@ -21,6 +21,7 @@ STAMP = scripts/content_stamp
 -include flow/top_finish.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
+-include flow/gds_diff.mk
 -include flow/eco.mk
 
 # The kit's RAMs that the top instantiates.
@@ -72,6 +73,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-tile top-finish
 	$(MAKE) --no-print-directory -j3 signoff-top checks-final eco
 	$(MAKE) --no-print-directory -j2 signoff-eco checks-eco
+	$(MAKE) --no-print-directory rule-net-coupling
 
 signoff-tile:
 	signoff run signoff/bf_tile.toml --out $(BUILD)/signoff/bf_tile

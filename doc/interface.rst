@@ -320,12 +320,13 @@ that a beam clipped, so that it can lower the beam gain through the taps.
   in the same ``ring_clk`` cycle as the clearing write wins.
 - Delay: the event crosses from ``core_clk`` to ``ring_clk`` through the same
   event toggle as ``valid_mismatch``, ``swap_during_load`` and
-  ``load_abandoned``. The bit reads set at most five ``ring_clk`` cycles plus
-  two ``core_clk`` cycles after the clamped sample leaves. Events closer
-  together than the crossing's round trip (about five ``ring_clk`` and three
-  ``core_clk`` cycles) merge into one, which for a sticky bit changes nothing,
-  except that an event merged with one that set the bit before a clearing
-  write sets it again when it crosses.
+  ``load_abandoned``. With the crossing idle, the bit reads set at most five
+  ``ring_clk`` cycles plus two ``core_clk`` cycles after the clamped sample
+  leaves. Events closer together than the crossing's round trip (at most six
+  ``ring_clk`` and three ``core_clk`` cycles) merge into one, and a merged
+  event waits up to one round trip more. For a sticky bit this changes
+  nothing, except that an event merged with one that set the bit before a
+  clearing write sets it again when it crosses.
 
 .. list-table:: Where a saturation meets other events
    :header-rows: 1
@@ -335,7 +336,7 @@ that a beam clipped, so that it can lower the beam gain through the taps.
    * - clamped sample and a write of 1 to bit 12 in the same ``ring_clk``
        cycle (the crossed event, that is)
      - the bit stays set
-   * - stall (``run`` low)
+   * - stall (the converters pause, every ``adc_valid`` low)
      - no sample leaves, so none sets the bit: a clamped value held in the
        output register during a stall does not set it again, and a write of 1
        during a stall clears it for good. The crossing is clocked through the
@@ -344,9 +345,9 @@ that a beam clipped, so that it can lower the beam gain through the taps.
      - no effect of its own: each sample sets the bit or not as it leaves,
        whichever pointing set made it
    * - core reset
-     - bit 12 keeps its value. An event that has not crossed yet is dropped;
-       samples stop leaving, so no new event comes until the core has left
-       reset
+     - bit 12 keeps its value. An event whose toggle no ``ring_clk`` edge has
+       taken before the reset reaches the crossing is dropped; samples stop
+       leaving, so no new event comes until the core has left reset
    * - ring reset
      - bit 12 clears, and the crossing's core half is cleared too, so an event
        in flight is dropped and the bit reads 0 after the reset until a new

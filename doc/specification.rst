@@ -726,3 +726,80 @@ input register, two registers inside the mixer and halfband, the DDC output
 register (after rounding and saturation), the shift register, the select
 register, the product register, the tap sum and the output register. In the top, the port register is P, the
 bulk delay's two registers are B1 and B2, and the adder tree's are A1 to A4.
+
+Release 1.3 change: beam saturation status
+------------------------------------------
+
+Release 1.3 adds ``STATUS`` bit 12, ``beam_saturated``, and raises the
+revision in ``ID`` to 2 (interface notes, Beam saturation status). The change
+is made in metal only, on release 1.2's routed top, from its spare cells. The
+tile, the ports, the pipelines, the latency and the throughput are those of
+release 1.2. The RTL, the bit-exact model and the testbench carry the change
+as a patch, ``eco/beam_sat/beam_sat.patch``, which the build applies to a copy
+of the sources, so that release 1.2 still builds from its own.
+
+Logic
+~~~~~
+
+The output stage A4 decides for each of the four parts whether the value is
+clamped high or low, but these decisions are not the clamps of the
+interface. To keep the increment and the range compare apart, a quotient of
+32767 takes the high clamp whether or not it rounds up, and one of -32769
+takes the low clamp even when it rounds up to exactly -32768. The event
+therefore takes its own exact decision from the A3 sum of each part (sign s,
+quotient bits q17 to q15) and the carry c15 of the round-up into quotient
+bit 15, which the increment already computes:
+
+- s = 0: clamped when q17, q16, q15 or c15 is set.
+- s = 1: clamped unless q17, q16 and (q15 or c15) are all set.
+
+The OR of the four parts, with ``run`` and ``valid_a3``, is registered in the
+detect flop alongside ``beam_valid``, so the event marks exactly the samples
+that leave. The detect flop has no reset: ``run`` is low for the whole of a
+core reset, so it reads 0 from the first cycle of the reset.
+
+The registered event crosses the spine from the east end to the centre as one
+``core_clk`` path, repeated by spare buffers. At the centre it enters an event
+synchronizer of its own, the same scheme as the other core events (toggle,
+held event and two echo flops on ``core_clk``, two synchronizer flops, seen
+and change flops on ``ring_clk``), and sets the sticky bit. The two halves
+are cleared by the same ``core_clear`` and ``ring_clear`` as the other
+crossings, and the sticky bit by ``ring_rst``. Bit 12 of the read data is
+ORed into the read data register's next state for a read of ``STATUS``, and
+the ``ID`` read's bits 1:0 go from 01 to 10 in the same register. All of this
+is ten flops, as in the RTL.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops are ``DFFHQNx1``, with QN only and no reset. Each new flop stores
+its register's value, as synthesis does, and every gate after it reads the
+complement from QN. Each synchronous clear is a NOR2 of the clear and the
+complement of the next state. The centre's 26 gates are written by hand in
+spare masters (``eco/beam_sat/logic.v``) and checked against their behaviour
+by a bounded equivalence run of 40 cycles from the cleared state, which is
+seen to fail on a netlist with one gate changed. The detect logic (32 gates)
+is mapped by ABC onto the spare masters. Where a group has no free cell of a
+master, a gate of the same function with its inputs tied in pairs takes its
+place (a NAND2 as an OAI22 or AOI22, an inverter as a NAND2, NOR2, AOI22 or
+OAI22).
+
+The nets that the change taps are found in release 1.2's netlist by their
+function, not by name: the netlist is simulated on patterns that set the
+registers around them (``eco/beam_sat/find_nets.py``), and each role takes
+the nets whose values match the function on every pattern. Registers are
+found by their RTL names. The detect logic takes the spare groups nearest the
+A3 sum registers, and the centre the groups nearest the existing event
+synchronizers. The spine repeaters come from every second group between them.
+
+Clocks
+~~~~~~
+
+Each new flop's clock pin leaves its tie net for the nearest ungated leaf net
+of its own clock: a net reached from the clock port through clock buffers and
+inverters only, driving only registers' clock pins and carrying no
+non-default rule. The detect flop and the core half must clock through a
+stall and a reset, as their RTL does, so a net behind a clock gate closed by
+``run`` must not be used (design review, Release 1.3 change). The ECO stage
+checks each chosen net's driver and stops on a clock gate. No clock buffer is
+added. The new flops are not scan flops and stay outside the 19 chains.

@@ -55,6 +55,11 @@ $(ECO)/tapers.stamp: FORCE $(TOP)/6_1_route.odb
 $(ECO)/rule_tapers.tcl: $(ECO)/tapers.stamp
 	INPUT=$(TOP)/6_1_route.odb OUTPUT=$@ $(TOP_FINISH_OPENROAD) eco/beam_sat/rule_tapers.tcl
 
+# CLOCK RULE AT THE START
+$(ECO)/start_rule_spacing.rpt: $(ECO)/rule_tapers.tcl $(TOP)/final.odb eco/beam_sat/start_rule_check.tcl
+	INPUT=$(TOP)/final.odb RULE_TAPERS=$(ECO)/rule_tapers.tcl OUTPUT=$@ REPORTS=$(ECO)/reports \
+	  $(subst REPORTS=$(TOP)/reports,,$(TOP_FINISH_OPENROAD)) eco/beam_sat/start_rule_check.tcl
+
 # ECO STAGE
 # Release 1.2's routed top, its spare cells connected to the new logic and the changed nets routed again.
 ECO_VIEWS := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/final.spef
@@ -62,14 +67,17 @@ ECO_VIEWS := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $
 .PHONY: eco-route
 eco-route: $(ECO_VIEWS)
 
-$(ECO)/eco.stamp: FORCE $(TOP)/final.odb $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl
+$(ECO)/eco.stamp: FORCE $(TOP)/final.odb $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl \
+  $(ECO)/start_rule_spacing.rpt
 	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl \
+	  $(ECO)/start_rule_spacing.rpt eco/beam_sat/start_rule_check.tcl \
 	  eco/beam_sat/eco.tcl flow/top/route_eco.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_FINISH_VIEWS) $(TOP_TILE_GDS)
 
 $(ECO_VIEWS) &: $(ECO)/eco.stamp
 	mkdir -p $(ECO)/logs
 	INPUT=$(TOP)/final.odb INPUT_SPEF=$(TOP)/final.spef DESIGN_NETS=$(ECO)/design_nets.tcl RULE_TAPERS=$(ECO)/rule_tapers.tcl \
+	  START_SPACING=$(ECO)/start_rule_spacing.rpt \
 	  MAPPED=$(ECO)/logic_mapped.v OUTPUT_DIR=$(ECO) OUTPUT_FAILED=$(ECO)/eco.failed.odb \
 	  TILE_GDS=$(TOP_TILE_GDS) $(subst REPORTS=$(TOP)/reports,REPORTS=$(ECO)/reports,$(TOP_FINISH_OPENROAD)) \
 	  -log $(ECO)/logs/eco.log eco/beam_sat/eco.tcl
@@ -101,6 +109,25 @@ signoff-eco: eco
 	signoff run signoff/bf_top_beam_sat.toml --out $(BUILD)/signoff/bf_top_beam_sat
 
 checks-eco: eco-route eco-source
+	$(MAKE) --no-print-directory eco-gds-diff
 	$(MAKE) --no-print-directory -j1 checks CHECKS=$(BUILD)/own-checks-eco CHECK_TILE_ODB=$(TILE)/final.odb \
 	  CHECK_TOP_ODB=$(ECO)/final.odb FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TOP_SPEF=$(ECO)/final.spef \
 	  CHECK_DESIGN=designs/bf_top_beam_sat.json CHECK_SPARES_USED=$(ECO)/spares_used.txt
+
+# MASKS OF THE CHANGE
+# The GDS layers that differ from release 1.2's top, by a layer-by-layer XOR. Only the routing layers and vias
+# that the ECO routes on may differ.
+ECO_MASKS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
+
+.PHONY: eco-gds-diff
+eco-gds-diff: $(ECO)/final.gds
+	$(MAKE) --no-print-directory gds-diff GDS_BEFORE=$(TOP)/final.gds GDS_AFTER=$(ECO)/final.gds GDS_TOP=bf_top \
+	  GDS_DIFF_REPORT=$(ECO)/reports/gds_layer_diff.rpt GDS_EXPECT_LAYERS=$(ECO_MASKS)
+
+# COUPLING BESIDE THE CLOCK RULE
+# The clock nets' shapes left below the trunk's double spacing by release 1.2's hold ECO, with each pair's
+# coupling capacitance in sign-off's SS extraction against the clock net's total.
+.PHONY: rule-net-coupling
+rule-net-coupling:
+	python3 scripts/rule_net_coupling.py --spacing $(TOP)/reports/6_eco_rule_nets_drc_spacing.rpt \
+	  --spef $(BUILD)/signoff/bf_top/parasitics/SS.spef --report $(TOP)/reports/rule_net_coupling.rpt

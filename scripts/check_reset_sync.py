@@ -5,10 +5,9 @@ import sys
 import time
 from pathlib import Path
 
-from check_run import design_files, run_logged
+from check_run import bench_files, design_files, run_logged
 
 MODELS = ["sim/fakeram_256x64.v", "sim/fakeregfile_128x64.v", "sim/ICGx1_ASAP7_75t_L.v"]
-BENCH = ["model/bf_model_pkg.sv", "tb/bf_tb.sv"]
 TEST = "ring_reset_edge"
 SYNCHRONIZER = "bf_reset_sync.sv"
 MISMATCH = "after the first ring edge of a ring reset"
@@ -48,7 +47,7 @@ def run(command, log, timeout):
     return run_logged(command, log, timeout, fail)
 
 
-def simulate(label, rtl, work):
+def simulate(label, rtl, bench, work):
     work.mkdir(parents=True, exist_ok=True)
     build = work / "obj"
     binary = build / "bench"
@@ -57,7 +56,7 @@ def simulate(label, rtl, work):
 
     code, _ = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "--build-jobs", "4", "--Mdir",
-                   str(build), "--top-module", "bf_tb", "-o", "bench"] + MODELS + rtl + BENCH,
+                   str(build), "--top-module", "bf_tb", "-o", "bench"] + MODELS + rtl + bench,
                   work / "verilator.log", 420)
     if code != 0 or not binary.is_file():
         fail(f"the bench does not build on the {label} (log {work / 'verilator.log'})")
@@ -81,7 +80,8 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    files = design_files(args.design, MODELS + BENCH, fail)
+    bench = bench_files(args.design, fail)
+    files = design_files(args.design, MODELS + bench, fail)
     if not any(Path(path).name == SYNCHRONIZER for path in files):
         fail(f"{SYNCHRONIZER} is not in the RTL list of {args.design}")
 
@@ -101,11 +101,11 @@ def main():
         mutant_files.append(str(copy))
 
     # SIMULATIONS
-    verdict, mismatches = simulate("RTL as committed", files, work / "rtl")
+    verdict, mismatches = simulate("RTL as committed", files, bench, work / "rtl")
     if not verdict.startswith("BENCH PASS"):
         fail(f"the {TEST} run fails on the RTL as committed: {(mismatches or [verdict])[0]}")
 
-    verdict, mismatches = simulate("RTL with stage2 unreset", mutant_files, work / "unreset")
+    verdict, mismatches = simulate("RTL with stage2 unreset", mutant_files, bench, work / "unreset")
     if verdict.startswith("BENCH PASS"):
         fail(f"the {TEST} run passes with stage2 of the reset synchronizer left unreset")
     if not any(MISMATCH in line for line in mismatches):

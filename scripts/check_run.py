@@ -15,6 +15,15 @@ def run_logged(command, log, timeout, fail):
     return result.returncode, Path(log).read_text(errors="replace")
 
 
+def bench_files(design, fail):
+    """The bench's own files (model and testbench) from design.json."""
+    try:
+        files = json.loads(Path(design).read_text())["bench"]["files"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the bench files from {design} ({error})")
+    return files
+
+
 def design_files(design, extra, fail):
     """The RTL list of design.json, with it and every extra file checked to exist."""
     try:

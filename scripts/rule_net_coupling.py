@@ -96,6 +96,7 @@ with open(args.report, "w") as out:
         out.write(f"{row[0]:28} {row[1]:16} {row[2]:6d} {row[3]:10.3f} {row[4]:7.3f} {row[5]:11.4f} "
                   f"{row[6]:9.2f} {row[7]:7.3f}\n")
     worst = max(rows, key=lambda row: row[7])
-    out.write(f"{sum(row[2] for row in rows)} shapes on {len(clock_nets)} clock nets beside {len(rows)} nets; "
+    out.write(f"{sum(row[2] for row in rows)} shapes on {len(clock_nets)} clock nets beside "
+              f"{len(set(row[1] for row in rows))} nets in {len(rows)} pairs; "
               f"largest share {worst[7]:.3f}% ({worst[0]} to {worst[1]}, {worst[5]:.4f} of {worst[6]:.2f} fF)\n")
 print(open(args.report).read(), end="")

@@ -36,3 +36,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The change's event crossing, on spare flops: spare_07_flop2 is its toggle (core_clk) and spare_07_flop0 the
+# ring half's seen flop, whose echo returns to the core. The ECO record maps each spare to its register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_07_flop2", "spare_07_flop0"]
+reason = "beam saturation event toggle to the ring and its echo back to the core; a toggle moves again only after its echo has returned"

@@ -32,16 +32,14 @@ foreach inst [$block getInsts] {
 }
 
 # RULE NETS AT THE START
-# Release 1.2 left shapes of its own ECO's wires below the clock trunk's double spacing. They are measured here
-# with the release's check, which stops on them as they stand beside wires it did not route, so its verdict is
-# kept and its list is the baseline that the route below must not add to. The trunk's tapered pieces come from
-# release 1.2's first route (rule_tapers.tcl).
+# Release 1.2 left shapes of its own ECO's wires below the clock trunk's double spacing. A session of its own
+# (start_rule_check.tcl) measures them with the release's check, whose list is the baseline that the route below
+# must not add to. That check runs the router's drt::check_drc, and run in this session before the route, it left
+# the router reworking the trunk's pin access on 34 of its 35 nets (runs eco-r2 and eco-r3). The trunk's tapered
+# pieces come from release 1.2's first route (rule_tapers.tcl).
 set kept [wire_signatures]
 source $::env(RULE_TAPERS)
-if {![catch {check_rule_nets $kept $tapers $reports/start_rule_nets_drc.rpt $reports/start_rule_nets.odb} err]} {
-  puts "rule-carrying nets at the start: none below the rule"
-}
-set channel [open $reports/start_rule_nets_drc_spacing.rpt]
+set channel [open $::env(START_SPACING)]
 set start_spacing [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 set release_routed [dict create]
@@ -315,16 +313,94 @@ proc touch {net} {
 }
 
 # One module placed by one region's anchor. bindings maps a port (bit) to a database net, or to a clock's name
-# as {clock NAME}; other wires get nets named beam_sat_<prefix>_<wire>. Returns the spare flops with their clocks.
+# as {clock NAME}; other wires get nets named beam_sat_<prefix>_<wire>. The gates are taken in the order of their
+# inputs, each from the group nearest the mean place of its inputs' drivers, so that a chain stays in one or two
+# groups, and each flop from the group nearest its D input's driver. An input whose driver is not placed yet counts
+# at the anchor. Returns the spare flops with their clocks.
 proc place_module {module prefix anchor bindings} {
   lassign [dict get $::mapped $module] cells aliases
   set canonical [wire_classes $aliases $bindings]
+  set wire_of {{canonical pins pin} {
+    set wire [dict get $pins $pin]
+    return [expr {[dict exists $canonical $wire] ? [dict get $canonical $wire] : $wire}]
+  }}
+  set producer [dict create]
+  foreach cell $cells {
+    lassign $cell master name pins
+    foreach pin {Y QN} {
+      if {[dict exists $pins $pin]} {
+        dict set producer [apply $wire_of $canonical $pins $pin] $cell
+      }
+    }
+  }
+
+  # Order: the gates fed only by ports and by such gates, then the flops, then the gates behind the flops, each
+  # gate once every gate that feeds it is placed.
+  set gates [lsearch -all -inline -not -index 0 $cells DFFHQNx1*]
+  set flop_cells [lsearch -all -inline -index 0 $cells DFFHQNx1*]
+  set order {}
+  set placed_wires [dict create]
+  foreach phase {ports flops} {
+    while {1} {
+      set progress 0
+      set waiting {}
+      foreach cell $gates {
+        lassign $cell master name pins
+        set ready 1
+        dict for {pin -} $pins {
+          if {$pin in {Y QN CLK}} continue
+          set wire [apply $wire_of $canonical $pins $pin]
+          if {[dict exists $producer $wire] && ![dict exists $placed_wires $wire]} {
+            set ready 0
+          }
+        }
+        if {$ready} {
+          lappend order $cell
+          dict set placed_wires [apply $wire_of $canonical $pins Y] 1
+          set progress 1
+        } else {
+          lappend waiting $cell
+        }
+      }
+      set gates $waiting
+      if {!$progress} break
+    }
+    if {$phase eq "ports"} {
+      lappend order {*}$flop_cells
+      foreach cell $flop_cells {
+        dict set placed_wires [apply $wire_of $canonical [lindex $cell 2] QN] 1
+      }
+    }
+  }
+  if {[llength $gates]} {
+    error "module $module has a loop through its gates"
+  }
+
+  set where [dict create]
   set flops {}
-  set order [concat [lsearch -all -inline -index 0 $cells DFFHQNx1*] [lsearch -all -inline -not -index 0 $cells DFFHQNx1*]]
   foreach cell $order {
     lassign $cell master name pins
-    lassign [take_spare $master $anchor] inst pin_map
+    set points {}
+    dict for {pin -} $pins {
+      if {$pin in {Y QN CLK}} continue
+      set wire [apply $wire_of $canonical $pins $pin]
+      if {[dict exists $where $wire]} {
+        lappend points [dict get $where $wire]
+      } elseif {[dict exists $bindings $wire] && [lindex [dict get $bindings $wire] 0] ne "clock"} {
+        set driver [net_driver_iterm [dict get $bindings $wire]]
+        lappend points [expr {$driver eq "" ? $anchor : [inst_centre [$driver getInst]]}]
+      } else {
+        lappend points $anchor
+      }
+    }
+    set target [expr {[llength $points] ? [centroid_of_points $points] : $anchor}]
+    lassign [take_spare $master $target] inst pin_map
     open_spare $inst
+    foreach pin {Y QN} {
+      if {[dict exists $pins $pin]} {
+        dict set where [apply $wire_of $canonical $pins $pin] [inst_centre $inst]
+      }
+    }
     foreach {spare_pin logical_pin} $pin_map {
       set iterm [$inst findITerm $spare_pin]
       if {$iterm eq "NULL"} {
@@ -333,26 +409,33 @@ proc place_module {module prefix anchor bindings} {
       if {![dict exists $pins $logical_pin]} {
         error "mapped cell $name ($master) has no pin $logical_pin"
       }
-      set wire [dict get $pins $logical_pin]
-      if {[dict exists $canonical $wire]} {
-        set wire [dict get $canonical $wire]
-      }
+      set wire [apply $wire_of $canonical $pins $logical_pin]
       if {[dict exists $bindings $wire]} {
-        set target [dict get $bindings $wire]
+        set target_net [dict get $bindings $wire]
       } else {
-        set target [change_net ${prefix}_[regsub -all {[^A-Za-z0-9_]} $wire _]]
+        set target_net [change_net ${prefix}_[regsub -all {[^A-Za-z0-9_]} $wire _]]
       }
-      if {[lindex $target 0] eq "clock"} {
-        lappend flops [list $inst [lindex $target 1]]
+      if {[lindex $target_net 0] eq "clock"} {
+        lappend flops [list $inst [lindex $target_net 1]]
         continue
       }
       $iterm disconnect
-      $iterm connect $target
-      touch $target
+      $iterm connect $target_net
+      touch $target_net
     }
     lappend ::moved_pins [list $module $name $master [$inst getName] [[$inst getMaster] getName]]
   }
   return $flops
+}
+
+proc centroid_of_points {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 # CLOCK NETS BEFORE THE CHANGE
@@ -360,11 +443,25 @@ proc place_module {module prefix anchor bindings} {
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(INPUT_SPEF)
 }
+
 global_route -start_incremental
 
 # The ungated leaf nets of a clock: those reached from its port through clock buffers and inverters only, that
 # drive only registers' clock pins and carry no non-default rule. A net that also feeds a buffer or a clock gate
-# sits higher in the tree, so a flop on it would be clocked ahead of its neighbours.
+# sits higher in the tree, and so does the head of a register tree, whose driver hangs on the trunk (rule
+# clock_trunk): a flop on either would be clocked ahead of its neighbours. On the first ECO run the detect flop took the head of the east
+# register tree, which drives only beam_valid's flop, and its setup on the global route was 2.5 ps.
+proc fed_from_trunk {driver} {
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set rule [[$iterm getNet] getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ungated_clock_nets {port} {
   set block [ord::get_db_block]
   set nets {}
@@ -396,7 +493,7 @@ proc ungated_clock_nets {port} {
       }
     }
     set driver [net_driver_iterm $net]
-    if {$registers && !$others && $driver ne "" && [$net getNonDefaultRule] eq "NULL"} {
+    if {$registers && !$others && $driver ne "" && [$net getNonDefaultRule] eq "NULL" && ![fed_from_trunk $driver]} {
       lappend nets $net
     }
   }
@@ -666,6 +763,8 @@ foreach item [endpoint_slacks] {
 
 report_checks -path_delay max -through [get_pins [lmap inst $repeaters {string cat [$inst getName] /A}]] \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/eco_spine_path.rpt
+report_checks -path_delay max -to [get_pins [[lindex [lindex $east_flops 0] 0] getName]/D] \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/eco_detect_path.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_global.rpt
 
 # DETAILED ROUTE

@@ -87,6 +87,59 @@ cell, and release 1.0 commit 7a2f7ea (run rel-4).
 
 ## Status
 
+Release 1.3 is not made yet. It adds `STATUS` bit 12, `beam_saturated`, and
+ID revision 2 (interface notes, Beam saturation status) by a metal-only ECO
+of release 1.2's routed top on its spare cells (specification, section
+Release 1.3 change; record Release 1.3 change: beam saturation ECO). The
+patch, its bench and the ECO stage are in this commit; the state of the
+ECO'd top is given under Release 1.3 change below. Until release 1.3's
+clean-checkout run is made, every figure of this README is release 1.2's.
+
+### Release 1.3 change
+
+Closed:
+- The patch under `eco/beam_sat/` (RTL, bit-exact model, testbench) applies
+  to a copy of the sources; release 1.2's own sources are unchanged and
+  still build release 1.2. Its bench passes all nine runs on the patched
+  copy, the new `beam_saturated` run included, with 100% of lines and
+  branches, and mutants at 93.3% overall and 95% of control (no survivor in
+  the new logic), in `signoff run signoff/bf_top_beam_sat.toml --only
+  design,bench,coverage,mutants` on this build.
+- `check-xprop` and `check-reset-sync` pass on the patched RTL;
+  `check-reset-sync` now takes its bench from the design's own list, so
+  that it runs the patched bench there.
+- The nets that the change taps are found by function in release 1.2's
+  netlist (`eco/beam_sat/find_nets.py`), the centre's logic is hand-mapped
+  on spare masters and checked against its behaviour (bounded, 40 cycles;
+  it fails on a netlist with one gate changed), and the ECO stage places
+  the logic, clocks the new flops from ungated leaf nets and routes the
+  changed nets. On the global route every new endpoint meets setup and hold
+  at every corner (worst setup +221.8 ps at the detect flop, worst hold
+  +17.0 ps).
+- The top's two SPEF-editing faults call one script,
+  `tests/faults/scale_net_resistance.py`.
+- The 22 shapes that release 1.2's hold ECO left below the clock nets'
+  double spacing: coupling capacitance in release 1.2's sign-off extraction
+  (`make rule-net-coupling`, SS) is at most 0.063 fF a pair; against the
+  clock net's total it is under 0.7% on the trunk, tap, tile and tree nets,
+  and 12.2%, 12.6% and 44.4% on three short stubs of 0.08, 0.28 and 0.14 fF
+  in all (`clk_gates_0_net0`, `clk_u_tile6_net0`, `clk_gates_2_net0`).
+
+Open:
+- The ECO's detailed route has not yet kept the clock trunk's wires: in runs
+  eco-r2 and eco-r3 the router reworked the trunk's pin access on 34 of its
+  35 nets and the stage stopped. Run eco-r4 measures the start in a session
+  of its own; its result and the sign-off of `bf_top_beam_sat` are given in
+  the record when it ends.
+- Release 1.3's clean-checkout run, `make views`, `make check-handoff` and
+  `signoff run --release` on all three configurations.
+- The change takes 69 spare cells (10 flops, 58 gates, 1 repeater) against
+  the plan's estimate of about 40: the exact clamps of the interface cost
+  32 gates at the detect end where the plan took the output stage's own
+  decisions (design review, Release 1.3 change).
+
+### Release 1.2
+
 Release 1.2 gives SIGNOFF PASS at both levels from its clean-checkout run
 rel-7: bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed
 and record 17 of 17. `make checks` and `make check-handoff` passed on its
@@ -139,7 +192,11 @@ Open and weak points:
   places, most of them at pin access. The stage reports them and goes on
   (record Release 1.2 rebuild, section ECO route and the clock rule). A fix
   needs the ECO to route with the rules kept, and the router loses its
-  taper marks on read-back, which gives false markers.
+  taper marks on read-back, which gives false markers. Their coupling in
+  the sign-off extraction is at most 0.063 fF a pair, 0.03% to 0.64% of the
+  trunk, tap and tree nets' totals, and 12% to 44% only on three stubs of
+  0.08 to 0.28 fF (`make rule-net-coupling`; release 1.2 as rebuilt on
+  this machine).
 - The top's IR drop on the kit's RAM views is 1.94% on VDD against 2.0%
   (1.89% in rel-5), at a clock tree buffer beside the west tap RAM.
 - The top's worst data slew at SS is 304.3 ps at `place4581/Y` against
@@ -193,6 +250,12 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make checks` | the project's own checks on the final databases and the RTL |
 | `make signoff` | every level rebuilt from the committed files; `signoff run` on the tile beside the top's flow, then on the top beside `make checks` |
 | `make power-sources` | `signoff/bf_top.power.toml`, the bump array's IR source points, from the top's M9 straps |
+| `make eco-source` | the release 1.3 patch (`eco/beam_sat/beam_sat.patch`) applied to a copy of the RTL, model and testbench in `build/eco/beam_sat/src` |
+| `make eco-synth` | the top's synthesis of the patched RTL, for sign-off's comparison |
+| `make eco-route` | the release 1.3 ECO on release 1.2's routed top: nets found by function, the new logic on spare cells, incremental route, fill, views |
+| `make signoff-eco`, `checks-eco` | `signoff run` on `bf_top_beam_sat`, and the project's own checks on the ECO'd top with the GDS layer difference |
+| `make gds-diff`, `eco-gds-diff` | the GDS layers that differ between two GDS files, by a layer-by-layer XOR |
+| `make rule-net-coupling` | the coupling of the clock nets' shapes below their spacing rule, from sign-off's SPEF |
 
 A stage is redone when the content of its inputs changes. The figures above
 come from `THREADS=8`, which `make signoff THREADS=8` repeats. The project
@@ -204,6 +267,8 @@ missing.
     make ci
 
 runs what CI runs on every landing: the sign-off groups `lock`, `design`,
-`bench`, `mutants` and `coverage` on both levels, the tile's flow through
+`bench`, `mutants` and `coverage` on both levels, `lock`, `design` and
+`bench` on `bf_top_beam_sat` (the release 1.3 change, after its patch is
+applied), the tile's flow through
 placement and its placed views, the top's synthesis, the early constraint
 checks of both levels, and the floorplan check of the placed tile.
