@@ -397,9 +397,11 @@ gated net of the nearest clock gate or the port net's tree, and in the top,
 from the nearest leaf of the register tree. Its clock pin slew must stay
 under the 60 ps limit at TT with the added wire.
 
-Release 1.3's change took 69 of the top's 240 spare cells: the ten flops,
-58 gates and one spine repeater (specification, section Release 1.3
-change). The tile's spares are all free. In the top the cells left are:
+The release 1.3 change, as placed by run eco-r4, takes 69 of the top's 240
+spare cells: the ten flops, 58 gates and one spine repeater (specification,
+section Release 1.3 change). Release 1.3 is not made yet, and until it is,
+every spare of release 1.2 is free. The tile's spares stay free in release
+1.3. In the top the cells left after the change are:
 
 .. list-table::
    :header-rows: 1

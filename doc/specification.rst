@@ -803,3 +803,25 @@ stall and a reset, as their RTL does, so a net behind a clock gate closed by
 ``run`` must not be used (design review, Release 1.3 change). The ECO stage
 checks each chosen net's driver and stops on a clock gate. No clock buffer is
 added. The new flops are not scan flops and stay outside the 19 chains.
+
+Places and timing
+~~~~~~~~~~~~~~~~~
+
+Each gate is taken from the group nearest the mean place of its inputs'
+drivers, in the order of its inputs, and each flop from the group nearest
+its D input's driver, so that a chain of gates stays within one or two
+groups. The detect logic and flop then lie in groups 10 to 14 and the event
+synchronizer and sticky bit in groups 05 to 07, with one spine repeater in
+group 08. The registered event is the only new net that crosses the spine,
+and its path from the detect flop in group 10 to the centre is one
+``core_clk`` path. The change takes 69 spare cells: the ten flops, 58 gates
+and the repeater (integration notes, section ECO capacity).
+
+The detect flop's inputs come through release 1.2's output stage (the
+all-ones of the low quotient bits and the round-up), so its path is the
+longest of the change. On the global route it met setup at SS by 221.8 ps;
+every other new ``core_clk`` endpoint by 408 ps or more, and the ring ones by
+some ns. Hold on the new endpoints was 17.0 ps or more at every corner, so no
+hold buffer was needed. The change has not yet been routed to the end of
+its stage (record Release 1.3 change: beam saturation ECO), so no routed or
+signed-off figure is given here.

@@ -50,13 +50,18 @@ $(ECO)/design_nets.tcl: $(ECO)/nets.stamp
 
 # TAPERED PIECES OF THE CLOCK TRUNK
 $(ECO)/tapers.stamp: FORCE $(TOP)/6_1_route.odb
-	@$(STAMP) $@ $(TOP)/6_1_route.odb eco/beam_sat/rule_tapers.tcl flow/top/route_eco.tcl
+	@$(STAMP) $@ $(TOP)/6_1_route.odb eco/beam_sat/rule_tapers.tcl eco/beam_sat/release_checks.tcl \
+	  flow/top/route_eco.tcl
 
 $(ECO)/rule_tapers.tcl: $(ECO)/tapers.stamp
 	INPUT=$(TOP)/6_1_route.odb OUTPUT=$@ $(TOP_FINISH_OPENROAD) eco/beam_sat/rule_tapers.tcl
 
 # CLOCK RULE AT THE START
-$(ECO)/start_rule_spacing.rpt: $(ECO)/rule_tapers.tcl $(TOP)/final.odb eco/beam_sat/start_rule_check.tcl
+$(ECO)/start.stamp: FORCE $(ECO)/rule_tapers.tcl $(TOP)/final.odb
+	@$(STAMP) $@ $(ECO)/rule_tapers.tcl $(TOP)/final.odb eco/beam_sat/start_rule_check.tcl \
+	  eco/beam_sat/release_checks.tcl flow/top/route_eco.tcl
+
+$(ECO)/start_rule_spacing.rpt: $(ECO)/start.stamp
 	INPUT=$(TOP)/final.odb RULE_TAPERS=$(ECO)/rule_tapers.tcl OUTPUT=$@ REPORTS=$(ECO)/reports \
 	  $(subst REPORTS=$(TOP)/reports,,$(TOP_FINISH_OPENROAD)) eco/beam_sat/start_rule_check.tcl
 
@@ -70,7 +75,7 @@ eco-route: $(ECO_VIEWS)
 $(ECO)/eco.stamp: FORCE $(TOP)/final.odb $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl \
   $(ECO)/start_rule_spacing.rpt
 	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef $(ECO)/design_nets.tcl $(ECO)/logic_mapped.v $(ECO)/rule_tapers.tcl \
-	  $(ECO)/start_rule_spacing.rpt eco/beam_sat/start_rule_check.tcl \
+	  $(ECO)/start_rule_spacing.rpt eco/beam_sat/release_checks.tcl \
 	  eco/beam_sat/eco.tcl flow/top/route_eco.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_FINISH_VIEWS) $(TOP_TILE_GDS)
 

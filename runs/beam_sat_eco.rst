@@ -98,4 +98,77 @@ Runs
    * - eco-r4
      - the start measurement in a session of its own
        (``start_rule_check.tcl``)
-     - see below
+     - detailed route 22.0 min (28 violations after the first pass, then
+       0), and the trunk kept its wires (1,083 shapes held to the rule, as at
+       the start). The stage then stopped on its own rule: 65 shapes below
+       the clock nets' double spacing beside the nets that it routed, 87 in
+       all against the start's 22
+   * - eco-r5
+     - the change's nets under a double-spacing rule of their own
+       (``create_ndr -spacing *2``, ``assign_ndr``) for the route
+     - OpenROAD stopped with signal 11 right after ``create_ndr``, at the
+       first ``assign_ndr``, before any route; the rule was taken out of the
+       stage again, which is eco-r4's as committed
+
+Where the change stands
+-----------------------
+
+Run eco-r4 placed and routed the change with no router violation and the
+clock trunk's wires as release 1.2 left them, but its new wires stand below
+the trunk's and trees' double spacing in 65 places, beside 28 of the nets
+that it routed, most at the spine centre, where the spares lie under the
+trunk:
+
+::
+
+  rule-carrying nets: 35, shapes held to the rule: 1083, below the rule: 87, measured in 17 s
+  rule-carrying nets: no marker, and no spacing below the rule but 87 beside wires routed here
+  rule-carrying nets: 87 shapes below the rule after the route, 22 before; 65 added, 0 gone
+
+  clk_trunk_centre_net0 22, clknet_0_clk_gates_3 17, clknet_0_clk_flops_1 9, clknet_0_ring_clk 6,
+  clk_trunk_west_net0 6, clk_tap_3_net0 4, clknet_0_ring_clk_regs 3, clk_u_tile6_net0 3, ...
+  spacing: 27 at 0.018 um (M3 minimum), 36 at 0.024 um, 17 at 0.032 um, 7 others, against 0.036 to 0.064 um
+
+The route runs with the rules lifted from the rule nets, as release 1.2's
+ECO did, so the router holds the new wires to each layer's own spacing only.
+A double-spacing rule of the change's own on its nets, so that the router
+keeps them clear of the trunk, is the next step; run eco-r5, which set one
+with ``assign_ndr``, crashed before its route, so the rule must be set
+another way (through the database, as ``$net setNonDefaultRule``). The
+stage keeps its stop on any added shape. ``bf_top_beam_sat`` has not been
+signed off.
+
+On eco-r4's routed database (the stage's failed database, taken as the
+ECO'd top for this), ``signoff run --only
+equiv,rtl,frozen,crossings,structure`` gave:
+
+::
+
+  PASS  structure    6 of 6 items passed, 27 s
+  PASS  crossings    10 of 10 items passed, 38 s
+  FAIL  equiv        5 of 6 items passed, 54 s
+          fail registers: 1 of 2216 registers' next states differ from the synthesised netlist: u_control.u_ring_if.stage_data[0][28]
+  FAIL  frozen       5 of 18 items passed, 58 s
+          fail layer/M1: 117 changes: _00198_ (VIA12 new at 406.431 90.837), ...
+  FAIL  rtl          5 of 6 items passed, 75 s
+          fail registers: 117 of 2183 registers' next states differ from the RTL: u_control.u_command_sync.request_toggle, ...
+
+- crossings: the new entry (toggle ``spare_07_flop2``, seen flop
+  ``spare_07_flop0``) passed with the others.
+- frozen: ``[frozen] layers`` names the layers that must not change, not
+  those that may. With it removed, frozen passed 5 of 5 on the same
+  database (base layers, placement, ports, pins and outline kept), so the
+  change is metal-only. The configuration now keeps no routing layer and
+  names M1 to M7 and V1 to V6 in its reason.
+- equiv and rtl: both pair registers by name, and the ten spare flops keep
+  their ``spare_NN_flopN`` names, so the RTL's ten new registers have no
+  partner, and ``stage_data[1][12]`` (read data bit 12, which reads the
+  sticky bit) cannot be proved. In rtl's random runs the unpaired flops
+  start at random and the difference spreads along the ring delay line to
+  117 registers. A trial with the ten registers under ``[[retimed]]`` passed
+  rtl (7 of 7) but only because 84 registers behind them never changed in
+  its random cycles, and equiv still failed on the same register; the
+  entry was taken out. The next step is to give each used spare flop its
+  RTL register's name in the ECO (a rename, with no change to the layout),
+  with frozen's ``except`` and its reason for the renamed cells if it counts
+  them.

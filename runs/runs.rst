@@ -279,5 +279,55 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - release 1.2; databases equal rel-6's; ECO detailed route 19.3 min, no DRT-1231 retry; 104.5 minutes
+   * - eco-r1
+     - bf_top, release 1.3 ECO
+     - release 1.2 with the beam saturation patch (commit f3eaffc's flow)
+     - ECO on release 1.2's routed top, detailed route done, then a script parse stop
+     - detect flop +2.5 at global route
+     - 0
+     - new endpoints +17.0 or more at global route
+     - none
+     - 0 router
+     - cells nearest the anchors; 52.5 min route on 4 threads beside other runs
+   * - eco-r2
+     - bf_top, release 1.3 ECO
+     - as eco-r1, gates placed by their inputs
+     - detailed route, stopped by the rule check
+     - detect flop +221.8 at global route
+     - 0
+     - +17.0 or more at global route
+     - none
+     - 0 router
+     - trunk pin access reworked on 34 nets after the router's check_drc in the same session
+   * - eco-r3
+     - bf_top, release 1.3 ECO
+     - as eco-r2, fill out for the route
+     - detailed route, stopped by the rule check
+     - as eco-r2
+     - 0
+     - as eco-r2
+     - none
+     - 0 router
+     - the same stop; the fill was not the cause
+   * - eco-r4
+     - bf_top, release 1.3 ECO
+     - as eco-r2, start measured in a session of its own (commit after f1139ca)
+     - detailed route 22.0 min, trunk kept, stopped by the rule check
+     - as eco-r2
+     - 0
+     - as eco-r2
+     - none
+     - 0 router
+     - 65 new shapes below the clock rule beside the change's nets; 69 spares used
+   * - eco-r5
+     - bf_top, release 1.3 ECO
+     - as eco-r4, the change's nets under a rule of their own
+     - crashed (signal 11) at ``assign_ndr``, before the route
+     - as eco-r2
+     - 0
+     - as eco-r2
+     - not routed
+     - not routed
+     - rule taken out of the stage again
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO.

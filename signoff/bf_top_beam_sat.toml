@@ -9,14 +9,12 @@ synth = "build/eco/beam_sat/1_synth.v"
 odb = "build/eco/beam_sat/final.odb"
 gds = "build/eco/beam_sat/final.gds"
 
-
-# The ECO connects spare cells on release 1.2's routed top and routes the changed nets again, on the routing
-# layers and their vias. Cells, their places, fill and taps, ports, pins and the outline stay.
+# The ECO connects spare cells on release 1.2's routed top and routes the changed nets again on M1 to M7 and the
+# vias V1 to V6, so no routing layer is kept. Cells, their places, fill and taps, ports, pins and the outline stay.
 [frozen]
 start = "build/bf_top/final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "metal-only ECO of release 1.2's top on its spare cells"
+reason = "metal-only ECO of release 1.2's top on its spare cells, routed on M1 to M7 and V1 to V6"
 
 [[goal]]
 figure = "cells_added"

@@ -1,24 +1,6 @@
 source flow/top/views.tcl
 source flow/common/spares.tcl
-
-# RELEASE 1.2 ROUTE CHECKS
-# The route and its checks are those of the top's own ECO stage. Its procs are read from its script without
-# running its steps.
-proc source_procs {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s} $command]} {
-      uplevel #0 $command
-    }
-    set command ""
-  }
-}
-source_procs flow/top/route_eco.tcl
+source eco/beam_sat/release_checks.tcl
 
 open_top_stage
 check_unique_names
@@ -780,6 +762,7 @@ foreach net [$block getNets] {
 foreach {net rule} $rules {
   $net setNonDefaultRule NULL
 }
+
 set drc_report $reports/eco_drc.rpt
 set start [clock seconds]
 route_eco_nets $drc_report 4

@@ -4,21 +4,7 @@ source flow/top/views.tcl
 # The first route of release 1.2 marks the trunk's wires that carry its rule, and the ECO route after it writes
 # them back unmarked, so the tapered pieces are read from the first route's database. The trunk keeps the same
 # wires to the end of release 1.2 (its ECO stage stops on a changed one).
-proc source_procs {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s} $command]} {
-      uplevel #0 $command
-    }
-    set command ""
-  }
-}
-source_procs flow/top/route_eco.tcl
+source eco/beam_sat/release_checks.tcl
 
 read_top_lefs
 read_db $::env(INPUT)

@@ -4,21 +4,7 @@ source flow/top/views.tcl
 # Release 1.2's check of the clock nets' double spacing, on its final database. It stops on the shapes that the
 # release's own ECO left below the rule, beside wires that this session did not route, so its verdict is not
 # kept: its spacing report is the list that the ECO must not add to.
-proc source_procs {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s} $command]} {
-      uplevel #0 $command
-    }
-    set command ""
-  }
-}
-source_procs flow/top/route_eco.tcl
+source eco/beam_sat/release_checks.tcl
 
 read_top_lefs
 read_db $::env(INPUT)

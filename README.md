@@ -126,17 +126,29 @@ Closed:
   in all (`clk_gates_0_net0`, `clk_u_tile6_net0`, `clk_gates_2_net0`).
 
 Open:
-- The ECO's detailed route has not yet kept the clock trunk's wires: in runs
-  eco-r2 and eco-r3 the router reworked the trunk's pin access on 34 of its
-  35 nets and the stage stopped. Run eco-r4 measures the start in a session
-  of its own; its result and the sign-off of `bf_top_beam_sat` are given in
-  the record when it ends.
-- Release 1.3's clean-checkout run, `make views`, `make check-handoff` and
-  `signoff run --release` on all three configurations.
+- The ECO stage stops on its own clock rule. Run eco-r4 routed the change
+  with no router violation and kept the trunk's wires, but left 65 new
+  shapes below the clock nets' double spacing beside the nets that it
+  routed, most at the spine centre under the trunk (record Release 1.3
+  change: beam saturation ECO, section Where the change stands). The next
+  run routes the change's nets under a double-spacing rule of their own;
+  run eco-r5 set one with `assign_ndr` and OpenROAD crashed (signal 11)
+  before the route. `bf_top_beam_sat` is therefore not signed off.
+- On eco-r4's routed database, `signoff run --only
+  equiv,rtl,frozen,crossings,structure` passed structure, crossings (the
+  new synchronizer entry included) and frozen (base layers, placement,
+  ports, pins and outline kept: a metal-only change), and failed equiv and
+  rtl: both pair registers by name, and the ten spare flops keep their
+  `spare_NN_flopN` names, so read data bit 12 cannot be proved. The ECO must
+  give each used spare flop its RTL register's name.
+- Release 1.3's clean-checkout run, `make views`, `make check-handoff`,
+  `make checks-eco` and `signoff run --release` on all three configurations.
 - The change takes 69 spare cells (10 flops, 58 gates, 1 repeater) against
   the plan's estimate of about 40: the exact clamps of the interface cost
   32 gates at the detect end where the plan took the output stage's own
   decisions (design review, Release 1.3 change).
+- The ECO's detailed route takes 22 to 32 minutes for 116 nets, as release
+  1.2's ECO did, since the router builds its workers over the whole die.
 
 ### Release 1.2
 
