@@ -22,7 +22,7 @@ STAMP = scripts/content_stamp
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/gds_diff.mk
--include flow/eco.mk
+-include tests/crossing/crossing.mk
 
 # The kit's RAMs that the top instantiates.
 RAM_MASTERS := fakeregfile_128x64 fakeram_256x64
@@ -34,15 +34,13 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The early checks take the tile's views from its placed database, since CI does not route the tile.
 .PHONY: ci bench early check-floorplan
-ci: bench
+ci: bench check-command-crossing
 	$(MAKE) --no-print-directory early check-floorplan TILE_VIEW_STAGE=place
 
-# The release 1.3 change is patched onto a copy of the sources, and its bench runs on that copy.
-bench: eco-source
+bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
-	signoff run signoff/bf_top_beam_sat.toml --only lock,design,bench --out $(BUILD)/signoff-ci/bf_top_beam_sat
 
 early: tile-place tile-abstract top-synth
 	signoff run signoff/bf_tile.toml --early $(BUILD)/bf_tile/4_place.odb
@@ -64,15 +62,12 @@ floorplan-top:
 # FULL SIGN-OFF, OUTSIDE CI
 # Each level is rebuilt to GDS, its ECO stage included, and signed off. The tile's sign-off runs beside the top's
 # flow, which reads only its views, and ends long before the top's sign-off, which reads its verdict. The project's
-# own checks run beside the top's sign-off, on the final databases and netlists, one at a time. The release 1.3
-# change then takes release 1.2's routed top through its metal-only ECO, beside the top's sign-off, and is signed
-# off with its own checks.
+# own checks run beside the top's sign-off, on the final databases and netlists, one at a time.
 .PHONY: signoff signoff-tile signoff-top checks-final
 signoff:
 	$(MAKE) --no-print-directory tile-finish tile-abstract
 	$(MAKE) --no-print-directory -j2 signoff-tile top-finish
-	$(MAKE) --no-print-directory -j3 signoff-top checks-final eco
-	$(MAKE) --no-print-directory -j2 signoff-eco checks-eco
+	$(MAKE) --no-print-directory -j2 signoff-top checks-final
 	$(MAKE) --no-print-directory rule-net-coupling
 
 signoff-tile:

@@ -88,8 +88,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Status and handshake bits from core_clk reach ring_clk through synchronizers, and the data that a
 # handshake carries is held stable. The bound is one ring_clk period less its setup uncertainty.
 set_max_delay 9700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Commands and reset states from ring_clk reach core_clk the same way, with the same bound.
-set_max_delay 9700 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Commands and event echoes from ring_clk reach core_clk the same way, but within one core_clk period. A ring reset clears the
+# request toggle and the command and window registers on one ring_clk edge, and the cleared toggle can start a
+# request that the loader takes at the second core_clk edge after its first synchronizer stage. Held to one period,
+# the cleared fields are at the loader a period before that edge, so the request is a read of SRAM 0, word 0.
+# A command posted before the reset is taken within four core_clk periods, ahead of the clear.
+set_max_delay 941.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.

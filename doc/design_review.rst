@@ -34,8 +34,10 @@ specification now carries and the test or run that must show it.
        overwrites some tiles' shadows first, and the beams run on a mixed
        set with no status raised.
      - high
-     - The loader sends no word while a swap is in flight, counting the bus
-       pipeline. A swap that enters while words are being sent sets
+     - A load waits for a token in flight before its first word, and once
+       it sends, it goes on to its last word. A swap that enters while words
+       are being sent, counting the bus pipeline, takes each shadow as it
+       stands when the token passes that register's stage and sets
        ``swap_during_load``.
      - bench run ``swap``: a load 0 to 10 cycles after a swap, with and
        without a stall between

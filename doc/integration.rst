@@ -325,13 +325,13 @@ chain   scan_in       scan_out       clock     flops  contents
 The lengths are those that ``make check-scan-shift`` traced in the final
 netlists of rel-7, where every chain was shifted through. Eight
 synchronizer flops of the top have no scan twin in the kit and are left out
-of the chains. From release 1.3 on, the ten flops of the beam saturation
-change (spare ``DFFHQNx1`` cells, specification, section Release 1.3
-change) are outside the chains too, so the chains and their lengths are
-those of release 1.2, and these ten flops are neither loaded nor observed by
-scan. A full load takes 1016 shift cycles. Every link runs from a
-flop's QN to the next flop's SI, so a bit leaves a chain of N flops after N
-shifts, inverted when N is odd (chains 0, 2 and so on to 14, 16 and 18).
+of the chains. The ten flops of the beam saturation change (spare
+``DFFHQNx1`` cells, specification, section Release 1.3 change) stay outside
+the chains too, so that change leaves the chains and their lengths as they
+are, and these ten flops are neither loaded nor observed by scan. A full
+load takes 1016 shift cycles. Every link runs from a flop's QN to the next
+flop's SI, so a bit leaves a chain of N flops after N shifts, inverted when
+N is odd (chains 0, 2 and so on to 14, 16 and 18).
 
 The placement stage of each level writes the order of every chain, from
 ``scan_in`` at position 0, with each flop's location and inversion, to
@@ -397,50 +397,10 @@ gated net of the nearest clock gate or the port net's tree, and in the top,
 from the nearest leaf of the register tree. Its clock pin slew must stay
 under the 60 ps limit at TT with the added wire.
 
-The release 1.3 change, as placed by run eco-r4, takes 69 of the top's 240
-spare cells: the ten flops, 58 gates and one spine repeater (specification,
-section Release 1.3 change). Release 1.3 is not made yet, and until it is,
-every spare of release 1.2 is free. The tile's spares stay free in release
-1.3. In the top the cells left after the change are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - groups
-     - used
-     - left
-   * - 00 to 04, 09
-     - none
-     - all 16 in each
-   * - 05
-     - 8
-     - 3 INVx2, 2 BUFx2, 2 NAND2x1, 1 AO22x1
-   * - 06
-     - 14
-     - 2 BUFx2
-   * - 07
-     - 12
-     - 1 INVx2, 2 BUFx2, 1 NAND2x1
-   * - 08
-     - 4
-     - 2 INVx2, 1 BUFx2, 2 NAND2x1, XOR2x1, AO22x1, AOI22x1, OAI22x1, 3 DFFHQNx1
-   * - 10
-     - 3
-     - 3 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, XOR2x1, AO22x1, AOI22x1, OAI22x1, 2 DFFHQNx1
-   * - 11
-     - 4
-     - 2 INVx2, 2 BUFx2, 1 NOR2x1, XOR2x1, AO22x1, AOI22x1, OAI22x1, 3 DFFHQNx1
-   * - 12
-     - 5
-     - 3 INVx2, 2 BUFx2, 2 NOR2x1, XOR2x1, 3 DFFHQNx1
-   * - 13
-     - 9
-     - 1 INVx2, 2 BUFx2, XOR2x1, 3 DFFHQNx1
-   * - 14
-     - 10
-     - 2 BUFx2, XOR2x1, 3 DFFHQNx1
-
-The ring registers and the event synchronizers at the spine centre (groups
-05 to 07) have few gates left, so a later fix there takes its gates from
-groups 04 and 08, about 29 um away. The six groups in the west half are
-untouched.
+Every spare cell of both levels is free in release 1.2.1. The beam
+saturation change (specification, section Release 1.3 change), as mapped by
+run eco-r4 onto release 1.2's routed top, took 69 of the top's 240 spare
+cells: the ten flops, 58 gates and one spine repeater, 34 of them in groups
+05 to 07 beside the ring registers and the event synchronizers at the spine
+centre. After that change a later fix there takes its gates from groups 04
+and 08, about 29 um away.

@@ -190,7 +190,8 @@ cycles after it entered. A frame is handled as follows:
 - hop count not zero: forwarded with the count less one;
 - hop count zero: executed, and forwarded with the response flag and code
   set. A read's data beats carry the register's value; a write's carry the
-  written data unchanged.
+  written data unchanged. A frame with a reserved operation carries its data
+  beats unchanged.
 
 A frame is only decoded from a beat with ``ring_in_sof`` high. A frame whose
 four beats are not all valid, or in which a new start-of-frame arrives before
@@ -213,14 +214,17 @@ the block forwards beats unchanged until it sees a start-of-frame.
    * - 4
      - refused: reserved operation
 
-A refused access changes nothing, and a refused read returns zero data.
+Where several apply, code 4 comes first, then 3, 1 and 2. A refused access
+changes nothing, and a refused read returns zero data.
 
 Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits wide and live in the ``ring_clk`` domain, so every
-frame completes at once. SRAM accesses and loads are posted commands that
-the core domain carries out.
+frame completes at once. A frame is executed at the ``ring_clk`` edge that
+samples its last beat: a read returns the register's value from before that
+edge, and a write takes effect at it. SRAM accesses and loads are posted
+commands that the core domain carries out.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +235,7 @@ the core domain carries out.
      - fields
    * - 0x0000
      - ``ID``
-     - read
+     - read (a write is done and changes nothing)
      - 0xBF01_0000 plus ``NTAPS`` in bits 7:4 and the revision in bits
        3:0: 1 up to release 1.2 (0xBF01_0051), 2 from release 1.3
        (0xBF01_0052)
@@ -242,7 +246,7 @@ the core domain carries out.
    * - 0x0002
      - ``WIN_ADDR``
      - read, write
-     - bit 8: SRAM (beam), bits 7:0: word address
+     - bit 8: SRAM (beam), bits 7:0: word address, bits 31:9 read as zero
    * - 0x0003
      - ``WIN_DATA_LO``
      - read, write
@@ -301,9 +305,13 @@ the core domain carries out.
 
 Other bits read as zero. Live bits from the core domain are seen through
 synchronizers, a few ``ring_clk`` cycles late. A sticky bit is set by an event
-in either domain and cleared by writing 1 to it in ``STATUS``. Where the event
-and the write of 1 fall in the same ``ring_clk`` cycle, the event wins and the
-bit stays set. A ring reset clears every sticky bit; a core reset clears none.
+in either domain and cleared by writing 1 to it in ``STATUS``.
+``valid_mismatch``, ``swap_during_load`` and ``load_abandoned`` read set
+within the same bound as ``beam_saturated``, counted from the ``core_clk``
+edge that registers their cause (the disagreeing valids or the strobe at the
+port, the end of the load's wait). Where the event and the write of 1 fall in
+the same ``ring_clk`` cycle, the event wins and the bit stays set. A ring
+reset clears every sticky bit; a core reset clears none.
 
 Beam saturation status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +326,9 @@ that a beam clipped, so that it can lower the beam gain through the taps.
   and does not set it.
 - Clear: by writing 1 to bit 12 of ``STATUS``; writing 0 leaves it. An event
   in the same ``ring_clk`` cycle as the clearing write wins.
-- Delay: the event crosses from ``core_clk`` to ``ring_clk`` through the same
-  event toggle as ``valid_mismatch``, ``swap_during_load`` and
-  ``load_abandoned``. With the crossing idle, the bit reads set at most five
+- Delay: the event crosses from ``core_clk`` to ``ring_clk`` through an event
+  toggle of its own, of the same scheme as those of ``valid_mismatch`` and
+  ``swap_during_load``. With the crossing idle, the bit reads set at most five
   ``ring_clk`` cycles plus two ``core_clk`` cycles after the clamped sample
   leaves. Events closer together than the crossing's round trip (at most six
   ``ring_clk`` and three ``core_clk`` cycles) merge into one, and a merged
@@ -360,6 +368,8 @@ Writing ``COMMAND`` with a non-zero operation sets ``busy`` and posts the
 command to the core domain. ``busy`` clears when the core domain has finished
 it, which for a word access is a few ``ring_clk`` cycles later, and for a
 load is about 32 ``core_clk`` cycles more.
+The ``STATUS`` read that first shows ``busy`` clear also shows
+``load_abandoned`` and ``command_lost`` for that command.
 
 - Write word: ``WIN_DATA_HI:WIN_DATA_LO`` goes to word ``WIN_ADDR`` of the
   chosen SRAM.
@@ -387,12 +397,15 @@ Where requests meet
        is still in flight, the load ends without words and sets
        ``load_abandoned``
    * - swap strobe while the loader is sending words
-     - the swap takes the shadows as they are and sets ``swap_during_load``
+     - the swap takes each shadow as it stands when the token passes that
+       register's stage and sets ``swap_during_load``
    * - swap strobe on a stalled or mismatched cycle
      - held, and applied to the next taken pair
    * - core reset while a command is outstanding
      - ``busy`` clears as the ring domain sees the reset, the command is lost
-       and ``command_lost`` is set
+       and ``command_lost`` is set. A lost read word leaves
+       ``WIN_DATA_HI:WIN_DATA_LO`` unchanged, and a lost write word may or may
+       not have reached the SRAM
    * - ring reset while a command is outstanding
      - a word access completes, a load runs to its end; no completion is
        reported, since the ring's half of the handshake was cleared
@@ -410,13 +423,15 @@ Resets
    * - ``core_rst_n``
      - 50 ns with both clocks running
      - all ``core_clk`` registers: datapath, delays, taps, selects, swap
-       state, loader; ``beam_valid`` low within three ``core_clk`` edges
+       state, loader; ``beam_valid`` low and ``beam_data`` zero within three
+       ``core_clk`` edges
      - ``STATUS.core_reset`` set; commands refused with code 2; an
        outstanding command is lost
    * - ``ring_rst_n``
      - 50 ns with both clocks running
-     - all ``ring_clk`` registers: beat delay line (``ring_out_valid`` low),
-       frame decoder, ring registers and sticky bits
+     - all ``ring_clk`` registers: beat delay line, frame decoder, ring
+       registers and sticky bits; ``ring_out_*`` zero from the first
+       ``ring_clk`` edge
      - the core clears its half of the handshake; a running load completes
 
 Both minimum lengths cover the two synchronizer stages and two plain flops
@@ -427,8 +442,9 @@ gated pipelines need eight ``core_clk`` cycles, which is less.
 After ``core_rst_n`` rises, the first pair that can be taken is the one
 registered at the fifth rising edge of ``core_clk``, unless the rise falls
 inside a synchronizer flop's setup or hold window, which can add one cycle.
-Pairs at earlier edges are ignored. The ring refuses commands until it sees
-the core out of reset, which takes up to four ``ring_clk`` edges.
+Pairs, swap strobes and disagreeing valids at earlier edges are ignored. The
+ring refuses commands until it sees the core out of reset, which takes up to
+four ``ring_clk`` edges.
 
 After ``ring_rst_n`` rises, beats are taken from the third rising edge of
 ``ring_clk`` (one cycle more inside the synchronizer's window). The block then

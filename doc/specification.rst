@@ -147,8 +147,8 @@ the imaginary rail. At the cycle rate the DDC output of slot n is therefore:
 
 Rail values before slot 0 are zero. The earlier sample of a pair reaches the
 output only through the centre tap, five slots after the later one. The
-passband ripple is within 0.1 dB up to 0.2 of the input rate, and the
-stopband rejection is 38 dB from 0.3.
+passband ripple is within +0.07 and -0.11 dB up to 0.2 of the input rate,
+and the stopband rejection is 38 dB from 0.3.
 
 Sample window and FIR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +247,8 @@ Loads against swaps
 ~~~~~~~~~~~~~~~~~~~
 
 A swap token is in flight from the moment it is pending until the last tile
-switch stage. The loader sends no bus word while a token is in flight:
+switch stage. A load waits for a token in flight before its first word;
+once it sends, it goes on to its last word:
 
 - a load command that meets a token waits for it, for at most 64
   ``core_clk`` cycles. If the token is still in flight then (the converters
@@ -255,8 +256,9 @@ switch stage. The loader sends no bus word while a token is in flight:
   completes, and the sticky status bit ``load_abandoned`` is set. Software
   strobes the swap later, or restarts the converters, and repeats the load;
 - a swap that enters the port while the loader is sending words, or while a
-  word is still in the bus pipeline, takes the shadows as they are, and sets
-  the sticky status bit ``swap_during_load``.
+  word is still in the bus pipeline, takes each shadow as it stands when the
+  token passes that register's stage, and sets the sticky status bit
+  ``swap_during_load``.
 
 Clocks and stall
 ----------------
@@ -337,6 +339,20 @@ receiving clock. The live domain uses only the plain flops' output, so that
 the clear of its half of each handshake is a synchronous event for every flop
 that sees it. While either domain is in reset, both halves of every crossing
 are cleared.
+
+A ring reset clears the request toggle and the command and window registers
+on the same ``ring_clk`` edge. The cleared toggle can reach the loader before
+the core half is cleared and start a request. Every path from ``ring_clk`` to
+``core_clk`` is timed within one ``core_clk`` period, and the loader takes a
+request two ``core_clk`` edges after the toggle's first synchronizer stage, so
+such a request reads the cleared fields. It is a read of SRAM 0, word 0, and
+changes no SRAM word and no shadow register.
+
+A command's outcome crosses with its acknowledge. The loader sets its abandon
+flag on the edge that ends an abandoned load and holds it until it takes the
+next command. The ring domain sets ``load_abandoned`` from the flag on the
+edge where the acknowledge clears ``busy``, as the window registers take a
+read word.
 
 A reset clears every register of its domain to zero, apart from the
 synchronizers and distribution registers that carry the reset itself. It
@@ -637,9 +653,10 @@ Timing model
   only where timing needs it, at most 32% of cells.
 - Clock skew over all ``core_clk`` registers of the tiles and top together is
   at most 100 ps. The top's tree allows for each tile's insertion delay.
-- Crossings between the two clocks keep a bound of one ``ring_clk`` period
-  less its setup uncertainty, through ``set_max_delay -ignore_clock_latency``
-  with ``set_false_path -hold``.
+- Crossings from ``core_clk`` to ``ring_clk`` keep a bound of one
+  ``ring_clk`` period less its setup uncertainty, and crossings from
+  ``ring_clk`` to ``core_clk`` a bound of one ``core_clk`` period, through
+  ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
 Sizes
 -----
@@ -736,7 +753,9 @@ is made in metal only, on release 1.2's routed top, from its spare cells. The
 tile, the ports, the pipelines, the latency and the throughput are those of
 release 1.2. The RTL, the bit-exact model and the testbench carry the change
 as a patch, ``eco/beam_sat/beam_sat.patch``, which the build applies to a copy
-of the sources, so that release 1.2 still builds from its own.
+of release 1.2's sources. Release 1.2.1 does not carry the change. It was
+laid out again for the command crossing's mends, so the patch and its ECO
+stage run at commit 5eead4b, on release 1.2's routed top.
 
 Logic
 ~~~~~

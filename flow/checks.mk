@@ -10,7 +10,7 @@ FLAT_TOP_SPEF ?= $(BUILD)/bf_top/final.spef
 FLAT_CORNERS ?= SS FF
 
 .PHONY: checks check-vt check-xprop check-reset-sync check-scan-shift check-flat-timing check-flat-skew
-checks: check-vt check-xprop check-reset-sync check-scan-shift floorplan-tile floorplan-top check-flat-timing check-flat-skew
+checks: check-vt check-xprop check-reset-sync check-command-crossing check-scan-shift floorplan-tile floorplan-top check-flat-timing check-flat-skew
 
 # SLVT SHARE
 

@@ -72,3 +72,11 @@ $(TOP)/bf_top.lef: $(TOP)/handoff.stamp
 $(TOP)/bf_top_%.lib: $(TOP)/handoff.stamp
 	INPUT=$(TOP)/final.odb INPUT_SPEF=$(TOP)/final.spef OUTPUT_DIR=$(TOP) TOP_CORNER=$* \
 	  $(TOP_FINISH_OPENROAD) -log $(TOP)/logs/8_timing_model_$*.log flow/top/handoff.tcl
+
+# COUPLING BESIDE THE CLOCK RULE
+# The clock nets' shapes left below the trunk's double spacing by the hold ECO, with each pair's coupling
+# capacitance in sign-off's SS extraction against the clock net's total.
+.PHONY: rule-net-coupling
+rule-net-coupling:
+	python3 scripts/rule_net_coupling.py --spacing $(TOP)/reports/6_eco_rule_nets_drc_spacing.rpt \
+	  --spef $(BUILD)/signoff/bf_top/parasitics/SS.spef --report $(TOP)/reports/rule_net_coupling.rpt

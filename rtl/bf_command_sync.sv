@@ -59,7 +59,10 @@ module bf_command_sync (
 
   // The clear does not block a request already at the second stage, so a
   // command posted just before a ring reset is still carried out. A toggle
-  // cleared by that reset can only start a harmless read of SRAM 0, word 0.
+  // cleared by the reset can start a request before the clear arrives here.
+  // The command fields are cleared on the same ring edge and timed to reach
+  // the loader within one core_clk period, so that request reads SRAM 0,
+  // word 0 and changes nothing.
   assign request = request_level ^ request_taken;
 
   always_ff @(posedge core_clk) begin

@@ -111,7 +111,7 @@ module bf_control (
   logic        swap_in_flight_ring;
   logic        valid_mismatch_event;
   logic        swap_during_load_event;
-  logic        load_abandoned_event;
+  logic        load_abandoned;
   logic        command_post;
   logic        command_done;
   logic [1:0]  command_op;
@@ -138,7 +138,7 @@ module bf_control (
     .swap_in_flight         (swap_in_flight_ring),
     .valid_mismatch_event   (valid_mismatch_event),
     .swap_during_load_event (swap_during_load_event),
-    .load_abandoned_event   (load_abandoned_event),
+    .load_abandoned         (load_abandoned),
     .command_post           (command_post),
     .command_done           (command_done),
     .command_op             (command_op),
@@ -167,7 +167,6 @@ module bf_control (
 
   // STATUS CROSSINGS
   logic swap_during_load;
-  logic load_abandoned;
 
   // The top's swap_in_flight is a combination of several flops, so it is
   // registered once here to give the synchronizer a single source.
@@ -202,15 +201,6 @@ module bf_control (
     .ring_clk   (ring_clk),
     .ring_clear (ring_clear),
     .event_out  (swap_during_load_event)
-  );
-
-  bf_event_sync u_load_abandoned_sync (
-    .core_clk   (core_clk),
-    .core_clear (core_clear),
-    .event_in   (load_abandoned),
-    .ring_clk   (ring_clk),
-    .ring_clear (ring_clear),
-    .event_out  (load_abandoned_event)
   );
 
   // LOADER

@@ -58,7 +58,18 @@ module bf_loader (
   assign last_word = (state == SEND) & (load_index == LAST_WORD);
   assign abandon = (state == WAIT) & swap_in_flight & (wait_count == WAIT_LAST);
   assign finish = (state == RESULT) | last_word | abandon;
-  assign load_abandoned = abandon;
+
+  // OUTCOME
+  // The abandon flag moves on the same edge as the acknowledge and holds until the next command is taken, so the
+  // ring domain reads it with the acknowledge and never ahead of it. It has no reset, since a core reset can land
+  // while its acknowledge is still crossing, and the ring must then read the outcome with it.
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      load_abandoned <= 1'b0;
+    end else if (abandon) begin
+      load_abandoned <= 1'b1;
+    end
+  end
 
   // EXECUTOR
   // Word i of a load is tile i[4:2], beam i[1], word i[0], read from SRAM

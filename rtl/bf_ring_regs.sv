@@ -17,7 +17,7 @@ module bf_ring_regs (
   input  logic        swap_in_flight,          // synchronized level
   input  logic        valid_mismatch_event,
   input  logic        swap_during_load_event,
-  input  logic        load_abandoned_event,
+  input  logic        load_abandoned,          // outcome of the last command, held with its acknowledge
   output logic        command_post,
   input  logic        command_done,
   output logic [1:0]  command_op,
@@ -60,6 +60,7 @@ module bf_ring_regs (
   logic        command_lost_event;
   logic        command_fields_write;
   logic        read_result;
+  logic        abandon_result;
   logic [31:0] status;
   logic [31:0] register_value;
   logic        win_data_lo_enable;
@@ -116,8 +117,9 @@ module bf_ring_regs (
 
   assign command_lost_event = core_in_reset & busy;
   assign read_result = command_done & busy & (command_op == COMMAND_READ_WORD);
+  assign abandon_result = command_done & busy & load_abandoned;
 
-  assign sticky_set = {command_lost_event, load_abandoned_event, swap_during_load_event, valid_mismatch_event};
+  assign sticky_set = {command_lost_event, abandon_result, swap_during_load_event, valid_mismatch_event};
   assign sticky_clear = (write_enable && access_addr == ADDR_STATUS) ? access_wdata[11:8] : 4'd0;
 
   always_ff @(posedge ring_clk) begin

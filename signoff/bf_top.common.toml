@@ -101,7 +101,7 @@ reason = "request and acknowledge toggles of the command handshake, each moved o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_valid_mismatch_sync.event_toggle", "u_control.u_swap_during_load_sync.event_toggle", "u_control.u_load_abandoned_sync.event_toggle", "u_control.u_valid_mismatch_sync.event_seen", "u_control.u_swap_during_load_sync.event_seen", "u_control.u_load_abandoned_sync.event_seen"]
+from = ["u_control.u_valid_mismatch_sync.event_toggle", "u_control.u_swap_during_load_sync.event_toggle", "u_control.u_valid_mismatch_sync.event_seen", "u_control.u_swap_during_load_sync.event_seen"]
 reason = "event toggles to the ring and their echoes back to the core; a toggle moves again only after its echo has returned"
 
 [[crossing]]
@@ -112,9 +112,9 @@ reason = "slow status level, registered on core_clk so that the synchronizer has
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_ring_regs.command_op", "u_control.u_ring_regs.command_set", "u_control.u_ring_regs.win_addr", "u_control.u_ring_regs.u_win_data_lo.q", "u_control.u_ring_regs.u_win_data_hi.q"]
-reason = "command fields and window registers are held while busy, and the loader reads them only when the synchronized request toggle differs from the taken one"
+reason = "command fields and window registers are held while busy, and the loader reads them only when the synchronized request toggle differs from the taken one; a ring reset clears them on the edge that clears the toggle, and they are timed within one core_clk period, so a request that the reset starts reads them cleared"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_loader.u_read_data.q"]
-reason = "read result has no reset and is held until the next read; the window registers load it on the synchronized acknowledge"
+from = ["u_control.u_loader.u_read_data.q", "u_control.u_loader.load_abandoned"]
+reason = "read result and abandon flag move with the acknowledge and are held until the next command; the window registers and the load_abandoned bit take them on the synchronized acknowledge"
