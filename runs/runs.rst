@@ -330,4 +330,4 @@ the core.
      - not routed
      - rule taken out of the stage again
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing.

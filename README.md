@@ -23,7 +23,9 @@ clock tree, see the record Top clock tree and global route). The tile outline
 was set on that RTL: 99.792 x 64.8 um, 58.0% placed utilization, which gives
 a die of 431.2 x 189.6 um (2.27:1, 0.0817 mm2). From here on an RTL change
 needs a reason from a report, a review or a failing test. The spare cells
-below are a layout addition; the RTL did not change.
+of release 1.2 are a layout addition, and the RTL did not change for them.
+Release 1.2.1 changes the loader and the ring registers for two faults that
+the command crossing bench shows (record Release 1.2.1: command crossing).
 
 ## Targets and results
 
@@ -87,68 +89,49 @@ cell, and release 1.0 commit 7a2f7ea (run rel-4).
 
 ## Status
 
-Release 1.3 is not made yet. It adds `STATUS` bit 12, `beam_saturated`, and
-ID revision 2 (interface notes, Beam saturation status) by a metal-only ECO
-of release 1.2's routed top on its spare cells (specification, section
-Release 1.3 change; record Release 1.3 change: beam saturation ECO). The
-patch, its bench and the ECO stage are in this commit; the state of the
-ECO'd top is given under Release 1.3 change below. Until release 1.3's
-clean-checkout run is made, every figure of this README is release 1.2's.
+Release 1.2.1 is being built from this commit. It mends two faults of the
+command crossing, and nothing else changes (record Release 1.2.1: command
+crossing):
+- An abandoned load's outcome now crosses with the command's acknowledge, so
+  the `STATUS` read that first shows `busy` clear also shows
+  `load_abandoned` (interface notes, Commands). It crossed on an event
+  toggle of its own before, and with 0.5 ns of skew between the two paths
+  `busy` read clear one ring cycle ahead of the bit.
+- Every path from `ring_clk` to `core_clk` is timed within one `core_clk`
+  period, so a request that a ring reset starts after a finished command
+  reads the cleared command and window registers, a read of SRAM 0, word 0
+  (specification, Resets). With the earlier 9.7 ns bound such a request
+  could replay a write word or a load with half-cleared fields.
 
-### Release 1.3 change
+`make check-command-crossing` runs the project's own bench of the crossing
+(Icarus, the real `bf_control` with path delays and late synchronizer
+stages within the constraints' bounds). It passes all 76 cases here, and
+`make check-command-crossing-release-1.2` shows release 1.2 failing 39 of
+86 cases on both faults. Until release 1.2.1's clean-checkout run is made,
+every figure of this README is release 1.2's.
 
-Closed:
-- The patch under `eco/beam_sat/` (RTL, bit-exact model, testbench) applies
-  to a copy of the sources; release 1.2's own sources are unchanged and
-  still build release 1.2. Its bench passes all nine runs on the patched
-  copy, the new `beam_saturated` run included, with 100% of lines and
-  branches, and mutants at 93.3% overall and 95% of control (no survivor in
-  the new logic), in `signoff run signoff/bf_top_beam_sat.toml --only
-  design,bench,coverage,mutants` on this build.
-- `check-xprop` and `check-reset-sync` pass on the patched RTL;
-  `check-reset-sync` now takes its bench from the design's own list, so
-  that it runs the patched bench there.
-- The nets that the change taps are found by function in release 1.2's
-  netlist (`eco/beam_sat/find_nets.py`), the centre's logic is hand-mapped
-  on spare masters and checked against its behaviour (bounded, 40 cycles;
-  it fails on a netlist with one gate changed), and the ECO stage places
-  the logic, clocks the new flops from ungated leaf nets and routes the
-  changed nets. On the global route every new endpoint meets setup and hold
-  at every corner (worst setup +221.8 ps at the detect flop, worst hold
-  +17.0 ps).
-- The top's two SPEF-editing faults call one script,
-  `tests/faults/scale_net_resistance.py`.
-- The 22 shapes that release 1.2's hold ECO left below the clock nets'
-  double spacing: coupling capacitance in release 1.2's sign-off extraction
-  (`make rule-net-coupling`, SS) is at most 0.063 fF a pair; against the
-  clock net's total it is under 0.7% on the trunk, tap, tile and tree nets,
-  and 12.2%, 12.6% and 44.4% on three short stubs of 0.08, 0.28 and 0.14 fF
-  in all (`clk_gates_0_net0`, `clk_u_tile6_net0`, `clk_gates_2_net0`).
+Release 1.2.1 reads ID revision 1, as release 1.2 does, so software cannot
+tell the two apart by `ID`.
 
-Open:
-- The ECO stage stops on its own clock rule. Run eco-r4 routed the change
-  with no router violation and kept the trunk's wires, but left 65 new
-  shapes below the clock nets' double spacing beside the nets that it
-  routed, most at the spine centre under the trunk (record Release 1.3
-  change: beam saturation ECO, section Where the change stands). The next
-  run routes the change's nets under a double-spacing rule of their own;
-  run eco-r5 set one with `assign_ndr` and OpenROAD crashed (signal 11)
-  before the route. `bf_top_beam_sat` is therefore not signed off.
-- On eco-r4's routed database, `signoff run --only
-  equiv,rtl,frozen,crossings,structure` passed structure, crossings (the
-  new synchronizer entry included) and frozen (base layers, placement,
-  ports, pins and outline kept: a metal-only change), and failed equiv and
-  rtl: both pair registers by name, and the ten spare flops keep their
-  `spare_NN_flopN` names, so read data bit 12 cannot be proved. The ECO must
-  give each used spare flop its RTL register's name.
-- Release 1.3's clean-checkout run, `make views`, `make check-handoff`,
-  `make checks-eco` and `signoff run --release` on all three configurations.
-- The change takes 69 spare cells (10 flops, 58 gates, 1 repeater) against
-  the plan's estimate of about 40: the exact clamps of the interface cost
-  32 gates at the detect end where the plan took the output stage's own
-  decisions (design review, Release 1.3 change).
-- The ECO's detailed route takes 22 to 32 minutes for 116 nets, as release
-  1.2's ECO did, since the router builds its workers over the whole die.
+### Beam saturation change
+
+The beam saturation status (`STATUS` bit 12 and ID revision 2, planned as
+release 1.3) is not in release 1.2.1. Its patch, its bench and its
+metal-only ECO stage under `eco/beam_sat/`, `flow/eco.mk`,
+`signoff/bf_top_beam_sat.toml` and `designs/bf_top_beam_sat.json` work on
+release 1.2's sources and routed top, and run at commit 5eead4b (`make
+eco-source`, `eco`, `signoff-eco` and `checks-eco` there). Neither `make
+signoff` nor CI runs them any more. Where that change stood is given in the
+record Release 1.3 change: beam saturation ECO. It stops on its own clock
+rule check (65 new shapes below the clock nets' double spacing in run
+eco-r4), and equiv and rtl fail on the spare flops' names. On release
+1.2.1 it needs its patch and its ECO stage redone on the new layout.
+
+The 22 shapes that release 1.2's hold ECO left below the clock nets' double
+spacing have at most 0.063 fF of coupling a pair in release 1.2's sign-off
+extraction (`make rule-net-coupling`, SS): under 0.7% of the clock net's
+total on the trunk, tap, tile and tree nets, and 12.2%, 12.6% and 44.4% on
+three short stubs of 0.08, 0.28 and 0.14 fF in all.
 
 ### Release 1.2
 
@@ -262,11 +245,8 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make checks` | the project's own checks on the final databases and the RTL |
 | `make signoff` | every level rebuilt from the committed files; `signoff run` on the tile beside the top's flow, then on the top beside `make checks` |
 | `make power-sources` | `signoff/bf_top.power.toml`, the bump array's IR source points, from the top's M9 straps |
-| `make eco-source` | the release 1.3 patch (`eco/beam_sat/beam_sat.patch`) applied to a copy of the RTL, model and testbench in `build/eco/beam_sat/src` |
-| `make eco-synth` | the top's synthesis of the patched RTL, for sign-off's comparison |
-| `make eco-route` | the release 1.3 ECO on release 1.2's routed top: nets found by function, the new logic on spare cells, incremental route, fill, views |
-| `make signoff-eco`, `checks-eco` | `signoff run` on `bf_top_beam_sat`, and the project's own checks on the ECO'd top with the GDS layer difference |
-| `make gds-diff`, `eco-gds-diff` | the GDS layers that differ between two GDS files, by a layer-by-layer XOR |
+| `make gds-diff` | the GDS layers that differ between two GDS files, by a layer-by-layer XOR |
+| `make check-command-crossing` | the command crossing bench on this tree; `check-command-crossing-release-1.2` runs it on release 1.2, which must fail |
 | `make rule-net-coupling` | the coupling of the clock nets' shapes below their spacing rule, from sign-off's SPEF |
 
 A stage is redone when the content of its inputs changes. The figures above
@@ -279,8 +259,7 @@ missing.
     make ci
 
 runs what CI runs on every landing: the sign-off groups `lock`, `design`,
-`bench`, `mutants` and `coverage` on both levels, `lock`, `design` and
-`bench` on `bf_top_beam_sat` (the release 1.3 change, after its patch is
-applied), the tile's flow through
-placement and its placed views, the top's synthesis, the early constraint
-checks of both levels, and the floorplan check of the placed tile.
+`bench`, `mutants` and `coverage` on both levels, the command crossing
+bench, the tile's flow through placement and its placed views, the top's
+synthesis, the early constraint checks of both levels, and the floorplan
+check of the placed tile.
