@@ -9,7 +9,10 @@ specified in the Saury-BF interface document, whose section Ring holds the
 register map.
 
 Figures in these notes come from the release run rel-7 (release 1.2) and its
-sign-off, unless another source is named. The corners are SS (0.63 V, 100 C), TT
+sign-off, unless another source is named. Release 1.2.1 changes only the
+command crossing inside the top, so its ports, views and budgets are those
+described here. The figures of its run rel-8 are given in the README, and
+the figures of these notes have not been brought to rel-8. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Hand-off views

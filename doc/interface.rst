@@ -237,7 +237,7 @@ commands that the core domain carries out.
      - ``ID``
      - read (a write is done and changes nothing)
      - 0xBF01_0000 plus ``NTAPS`` in bits 7:4 and the revision in bits
-       3:0: 1 up to release 1.2 (0xBF01_0051), 2 from release 1.3
+       3:0: 1 up to release 1.2.1 (0xBF01_0051), 2 from release 1.3
        (0xBF01_0052)
    * - 0x0001
      - ``STATUS``
@@ -301,7 +301,7 @@ commands that the core domain carries out.
      - ``beam_saturated``
      - sticky, from release 1.3
      - a beam sample that left with ``beam_valid`` high had a part clamped by
-       the output saturation (below); reads 0 up to release 1.2
+       the output saturation (below); reads 0 up to release 1.2.1
 
 Other bits read as zero. Live bits from the core domain are seen through
 synchronizers, a few ``ring_clk`` cycles late. A sticky bit is set by an event

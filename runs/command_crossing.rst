@@ -93,3 +93,13 @@ Icarus forces a port together with its source net. The rebuilt copies are
 compared with the real ones while nothing is forced, but that is the
 extent of their check. The sweeps use discrete points, and the top's own
 ``swap_in_flight`` logic is not in the bench.
+
+Layout
+------
+
+Commit 0e875cb was laid out once, by the clean-checkout run rel-8 (record
+Release runs, section Run rel-8). The tile is release 1.2's, byte for byte.
+On the top, crossings (9 of 9), equiv, rtl, timing in both modes at every
+corner, DRC and LVS passed, and sign-off failed only on ``record``, whose
+rows were release 1.2's. The worst ring-to-core path met its 941.2 ps bound
+with 413.1 ps to spare at SS.

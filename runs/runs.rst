@@ -329,5 +329,25 @@ the core.
      - not routed
      - not routed
      - rule taken out of the stage again
+   * - top-r8
+     - both
+     - 0e875cb's RTL and constraints (command crossing mends), in the working folder
+     - top detailed route, stopped in its second pass to free the cores for rel-8
+     - +72.7 at global route after repair
+     - 0
+     - +12.6, FF +5.1 at global route
+     - none
+     - 4,907 after the first pass (37.7 min)
+     - tile databases equal rel-8's; crossings and structure passed on the placed top
+   * - rel-8
+     - both
+     - 0e875cb (command crossing mends)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone (29 passed); ``make checks`` stopped on a time-out of ``check-scan-shift``
+     - tile +61.3, top +61.0
+     - 0
+     - tile +16.7, FF +6.2; top +24.0, FF +6.4
+     - none
+     - 0 router, 0 DRC beyond stock
+     - not a release; tile databases equal release 1.2's; top route 77.4 min, ECO 56.3 min (254 hold buffers); views and hand-off check passed
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing.

@@ -18,13 +18,13 @@ bf_top,bench_latency_cycles,21
 bf_top,cell_area_um2,2307.9
 bf_top,core_area_um2,81717.5
 bf_top,die_area_um2,81749.5
-bf_top,excepted_endpoints,696
+bf_top,excepted_endpoints,692
 bf_top,exceptions,14
-bf_top,hold_slack_ns,0.007346
-bf_top,max_delays_ns,9.7
+bf_top,hold_slack_ns,0.006404
+bf_top,max_delays_ns,10.6412
 bf_top,period_ns,0.9412
 bf_top,power_mw,161.536
-bf_top,setup_slack_ns,0.08228
+bf_top,setup_slack_ns,0.060957
 bf_top,synth_cells,12198
-bf_top,timed_endpoints,12604
+bf_top,timed_endpoints,12570
 bf_top,wire_length_um,208614

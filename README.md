@@ -29,46 +29,46 @@ the command crossing bench shows (record Release 1.2.1: command crossing).
 
 ## Targets and results
 
-Two releases are given. Release 1.2 is run rel-7, `make signoff THREADS=8` on a
-clean checkout of commit 8f89b92, with spare cells, clock gate clones, the
-tile's net rename, the lifted upper tile row and the checked ECO route
-(records Release runs, section Run rel-7, and Release 1.2 rebuild). Its
-databases are byte for byte those of runs tile-r3 and top-r7, on which the
-changes were closed. Release 1.1 is run rel-5 on commit 0423dc8.
-runs/signoff.csv holds release 1.2's rows. SS is 0.63 V and 100 C, with 5%
+Release 1.2 is run rel-7, `make signoff THREADS=8` on a clean checkout of
+commit 8f89b92 (records Release runs, section Run rel-7, and Release 1.2
+rebuild). Beside it stand the figures of run rel-8, the same on a clean
+checkout of commit 0e875cb with the command crossing mends, which is not a
+release (its top fails `record`). The tile of both is the same, byte for
+byte. runs/signoff.csv holds release 1.2's rows, with the top's slack and
+exception rows from rel-8. SS is 0.63 V and 100 C, with 5%
 derates and the specified uncertainties. The RAMs have a typical timing view
 only, so every figure on a RAM path at SS and FF is an estimate. The top's IR
 drop and power include the placeholder power of the kit's RAM views (5.85 mW
 a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 1.0 mW.
 
-| target | required | release 1.2 (rel-7) | release 1.1 (rel-5) | source |
+| target | required | rel-8 (0e875cb, not released) | release 1.2 (rel-7) | source |
 |---|---|---|---|---|
-| tile setup | 941.2 ps period | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | +82.6 ps at SS, TNS 0; +267.0 at TT, +329.4 at FF | sign-off |
-| tile hold | SS and FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | +19.3 ps at SS, +12.7 at TT, +6.2 at FF | sign-off |
-| top setup | 941.2 ps period | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | +49.0 ps at SS, TNS 0; +186.4 at TT, +252.3 at FF | sign-off |
-| top hold | SS and FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | +23.7 ps at SS, +14.5 at TT, +6.0 at FF | sign-off |
-| shift mode setup, tile and top | 10 ns | +5,642.6 and +4,022.5 ps at SS | +5,616.1 and +4,043.1 ps at SS | sign-off |
-| flat timing, SS | tiles and top together | setup +61.3 ps, hold +16.8 ps | setup +49.0 ps, hold +19.4 ps | `make check-flat-timing` |
-| flat timing, FF | tiles and top together | setup +231.3 ps, hold +6.2 ps | setup +252.3 ps, hold +6.0 ps | `make check-flat-timing` |
-| stall enables, flat | slack through `run` and `swap` | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `run` +136.3 ps setup at SS, +167.5 ps hold at FF; `swap` +452.6 ps and +67.2 ps | `make check-flat-timing` |
-| core_clk skew, tiles and top | at most 100 ps | 53.5 ps at SS, 36.3 ps at FF | 74.6 ps at SS, 50.5 ps at FF | `make check-flat-skew` |
-| clock pin slew at TT | at most 60 ps, 54 ps held | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | tile 50.1 ps; top 47.4 ps | sign-off |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | tile 0.38% (VDD), 0.43% (VSS); top 1.89% and 1.72% | sign-off |
-| power on the workload run, TT | | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | tile 10.28 mW; top 160.3 mW | sign-off |
+| tile setup | 941.2 ps period | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | sign-off |
+| tile hold | SS and FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | sign-off |
+| top setup | 941.2 ps period | +61.0 ps at SS, TNS 0; +190.0 at TT, +254.3 at FF | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | sign-off |
+| top hold | SS and FF | +24.0 ps at SS, +14.8 at TT, +6.4 at FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | sign-off |
+| shift mode setup, tile and top | 10 ns | +5,642.6 and +413.1 ps at SS (the top's on a command path under its new 941.2 ps bound) | +5,642.6 and +4,022.5 ps at SS | sign-off |
+| flat timing, SS | tiles and top together | not run on rel-8 (`make checks` stopped before it) | setup +61.3 ps, hold +16.8 ps | `make check-flat-timing` |
+| flat timing, FF | tiles and top together | not run on rel-8 (`make checks` stopped before it) | setup +231.3 ps, hold +6.2 ps | `make check-flat-timing` |
+| stall enables, flat | slack through `run` and `swap` | not run on rel-8 (`make checks` stopped before it) | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `make check-flat-timing` |
+| core_clk skew, tiles and top | at most 100 ps | not run on rel-8 (`make checks` stopped before it) | 53.5 ps at SS, 36.3 ps at FF | `make check-flat-skew` |
+| clock pin slew at TT | at most 60 ps, 54 ps held | tile as in release 1.2; top 41.4 ps | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | sign-off |
+| static IR drop | tile 1.0%, top 2.0% | tile as in release 1.2; top 1.92% (VDD) | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | sign-off |
+| power on the workload run, TT |  | tile 10.43 mW; top 161.6 mW with the tiles and the kit's RAM views | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | sign-off |
 | throughput | 2 beam samples a cycle | 2000 per 1000 cycles | 2000 per 1000 cycles | bench run workload |
 | latency at zero delay | at most 22 cycles | 21 | 21 | bench run latency |
-| tile cells | 26,000 planned | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | 27,496 synthesized (NTAPS 5), 26,707 placed | sign-off |
-| top cells of its own | 17,000 planned | 12,198 synthesized; 17,836 placed with 255 spares and 68 clones | 12,198 synthesized, 18,471 placed | sign-off |
-| all cells | about 225,000 | 217,225 in all levels (sign-off's count of the synthesized cells), 234,084 placed with taps | 217,225 in all levels (sign-off), 232,127 with taps | sign-off, `make check-vt` |
-| spare cells | about 1% of each level | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | none | `make floorplan-tile`, `floorplan-top` |
-| tile utilization | 58% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | 58.0% placed, 58.4% routed | `make floorplan-tile` |
-| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | 7.968 to 8.016 um, tiles snapped to the M5 tracks | `make floorplan-top` |
-| SLVT share | at most 32% | 14.4% of 234,084 cells (tile 15.3%, top 3.9%) | 14.5% of 232,127 cells | `make check-vt` |
+| tile cells | 26,000 planned | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | sign-off |
+| top cells of its own | 17,000 planned | 12,236 synthesized; 18,091 placed | 12,198 synthesized; 17,836 placed with 255 spares and 68 clones | sign-off |
+| all cells | about 225,000 | 217,243 in all levels (sign-off's count of the synthesized cells) | 217,225 in all levels (sign-off's count of the synthesized cells), 234,084 placed with taps | sign-off, `make check-vt` |
+| spare cells | about 1% of each level | as in release 1.2 (the floorplan is unchanged) | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | `make floorplan-tile`, `floorplan-top` |
+| tile utilization | 58% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | `make floorplan-tile` |
+| channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | `make floorplan-top` |
+| SLVT share | at most 32% | 14.4% of 234,339 cells (tile 15.3%, top 4.1%) | 14.4% of 234,084 cells (tile 15.3%, top 3.9%) | `make check-vt` |
 | DRC and LVS | no error beyond a stock block's | both levels pass | both levels pass | sign-off |
-| mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | the same | sign-off |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | the same | sign-off |
-| scan chains | 19 at the top ports | 19, all flushed (17,496 flops) | 19, all flushed | `make check-scan-shift` |
+| mutants caught | 85% and 70% | top 93.3% and 95%; tile 96.7% and 100% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | sign-off |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | 100% and 100% on both levels | sign-off |
+| scan chains | 19 at the top ports | not run on rel-8 (`make checks` stopped before it) | 19, all flushed (17,496 flops) | `make check-scan-shift` |
 
 ## Releases
 
@@ -81,17 +81,21 @@ Release runs, section Run rel-7). Its tile and top both gave SIGNOFF PASS,
 levels and fixes four defects of release 1.1 at their cause (record Release
 1.2 rebuild). Run rel-6, of commit e062d7a, signed off both levels with the
 same databases, but `make check-handoff` failed on it, on the spare flops,
-which the check had not been written for; commit 8f89b92 corrected the
-check (record Release runs, section Run rel-6).
+which the check had not been written for (record Release runs, section Run
+rel-6).
+
+Release 1.2.1 is not made. Its clean-checkout run rel-8, of commit 0e875cb,
+gave SIGNOFF PASS on the tile and SIGNOFF FAIL on the top on `record` alone
+(record Release runs, section Run rel-8). Every other check of the top
+passed.
 
 Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes), with no spare
 cell, and release 1.0 commit 7a2f7ea (run rel-4).
 
 ## Status
 
-Release 1.2.1 is being built from this commit. It mends two faults of the
-command crossing, and nothing else changes (record Release 1.2.1: command
-crossing):
+Release 1.2.1 is not made. It mends two faults of the command crossing, and
+nothing else changes (record Release 1.2.1: command crossing):
 - An abandoned load's outcome now crosses with the command's acknowledge, so
   the `STATUS` read that first shows `busy` clear also shows
   `load_abandoned` (interface notes, Commands). It crossed on an event
@@ -103,15 +107,37 @@ crossing):
   (specification, Resets). With the earlier 9.7 ns bound such a request
   could replay a write word or a load with half-cleared fields.
 
-`make check-command-crossing` runs the project's own bench of the crossing
-(Icarus, the real `bf_control` with path delays and late synchronizer
-stages within the constraints' bounds). It passes all 76 cases here, and
-`make check-command-crossing-release-1.2` shows release 1.2 failing 39 of
-86 cases on both faults. Until release 1.2.1's clean-checkout run is made,
-every figure of this README is release 1.2's.
+Closed:
+- `make check-command-crossing` runs the project's own bench of the crossing
+  (Icarus, the real `bf_control` with path delays and late synchronizer
+  stages within the constraints' bounds). It passes all 76 cases on commit
+  0e875cb, and `make check-command-crossing-release-1.2` shows release 1.2
+  failing 39 of 86 cases on both faults. CI runs the first.
+- Bench, coverage (100% of lines and branches) and mutants (top 93.3% and
+  95%, the three known survivors) pass on the mended RTL, as do
+  `check-xprop` and `check-reset-sync`. CI passed on a clean clone of
+  0e875cb with an empty HOME.
+- Run rel-8, `make signoff THREADS=8` on a clean checkout of 0e875cb: the
+  tile gave SIGNOFF PASS (28 passed, record 16 of 16) with databases equal
+  to release 1.2's, and `signoff run --release` on it passed too. Of the
+  top's checks, 29 passed, crossings (9 of 9) and equiv (6 of 6) included.
+  `make views` and `make check-handoff` passed on rel-8's build.
 
-Release 1.2.1 reads ID revision 1, as release 1.2 does, so software cannot
-tell the two apart by `ID`.
+Open:
+- The top's `record` failed on three figures that the change moves: the
+  SS setup slack (+61.0 ps against release 1.2's +82.3, beyond the band of
+  18.8 ps), the sum of the maximum delays (10.641 ns against 9.7, the new
+  941.2 ps bound) and the endpoints under exceptions (692 against 696, the
+  event synchronizer removed). runs/signoff.csv now holds rel-8's top
+  figures, recorded on its build, so the next clean-checkout run of this
+  flow can sign the top off. That run, `signoff run --release` on the top
+  and the top's figures in this README are the next step.
+- In rel-8, `make checks` stopped on `check-scan-shift`, whose Verilator
+  build took longer than its 420 s time-out while a `signoff run --release`
+  and `make views` that we had started ran beside it (record Release runs,
+  section Run rel-8).
+- Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
+  cannot tell the two apart by `ID`.
 
 ### Beam saturation change
 
