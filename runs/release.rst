@@ -15,8 +15,11 @@ hours a build of the same tree in the working folder (top-r8) ran beside it
 with 8 threads, until it was stopped in the top's detailed route. CI's
 ``.ci/run`` on a clean clone of the same commit, with an empty HOME, ran
 beside it from 13:09 to 13:31 UTC and passed. ``signoff run --release`` on
-the tile ran beside the top's flow, and ``signoff run --release`` on the top
-and ``make views`` ran beside the top's sign-off and ``make checks``.
+the tile ran beside the top's flow and gave SIGNOFF PASS (28 passed).
+``signoff run --release`` on the top and ``make views`` ran beside the top's
+sign-off and ``make checks``. The top's ``--release`` run was stopped in its
+DRC, to free the cores for the sign-off, and was not run again, since the
+top fails ``record``.
 
 .. list-table::
    :header-rows: 1
@@ -52,13 +55,13 @@ sign-off. They were then recorded on rel-8's build with ``signoff run
 checks' rows of runs/signoff.csv.
 
 ``make checks`` stopped on ``check-scan-shift``: its Verilator build took
-longer than the check's 420 s time-out, while the top's sign-off, the
-second sign-off and ``make views`` shared the cores, so the floorplan, flat
-timing and flat skew checks did not run in the release run. ``make
-checks-final`` was started again on the same build afterwards; what it gave
-is stated below. The slowness is the machine's: the top's first detailed
-route took 72 minutes (8.7 hours of CPU), against 27 minutes for a whole
-route in earlier records, and the ECO's detailed route 48 minutes.
+longer than the check's 420 s time-out, while the top's sign-off, the second
+sign-off and ``make views`` shared the cores, so the floorplan, flat timing
+and flat skew checks did not run in the release run. ``make checks-final``
+was run again on the same build afterwards (below). The slowness is the
+machine's: the top's first detailed route took 72 minutes (8.7 hours of
+CPU), against 27 minutes for a whole route in earlier records, and the ECO's
+detailed route 48 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +101,16 @@ release 1.2, and the router changed kept wires of 19 nets, which its log
 counts as one clock net among them. The router's check over the
 spine found 157 markers on other nets. ``make check-handoff`` passed all
 eight sessions on rel-8's hand-off views.
+
+``make checks-final``, run again on rel-8's build beside CI, passed every
+check: SLVT share 14.4% of 234,339 cells (tile 15.3%, top 4.1%); the
+four-state simulation after reset; the ring reset synchronizer; the
+command crossing bench (76 of 76); the scan shift through all 19 chains
+(17,489 flops, chains 16 and 17 now of 1014 flops each and chain 18 of
+173); both floorplans; flat timing at SS (setup +61.0 ps, hold +16.8 ps)
+and FF (setup +254.3 ps, hold +6.2 ps), with ``run`` at +123.4 ps setup at
+SS and +130.4 ps hold at FF and ``swap`` at +459.9 ps and +69.4 ps; flat
+core_clk skew 56.7 ps at SS and 39.6 ps at FF over 17,320 registers.
 
 Run rel-7
 ---------

@@ -342,7 +342,7 @@ the core.
    * - rel-8
      - both
      - 0e875cb (command crossing mends)
-     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone (29 passed); ``make checks`` stopped on a time-out of ``check-scan-shift``
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone (29 passed); ``make checks`` stopped on a time-out of ``check-scan-shift``, and passed when run again on the build
      - tile +61.3, top +61.0
      - 0
      - tile +16.7, FF +6.2; top +24.0, FF +6.4

@@ -49,10 +49,10 @@ a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 | top setup | 941.2 ps period | +61.0 ps at SS, TNS 0; +190.0 at TT, +254.3 at FF | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | sign-off |
 | top hold | SS and FF | +24.0 ps at SS, +14.8 at TT, +6.4 at FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | sign-off |
 | shift mode setup, tile and top | 10 ns | +5,642.6 and +413.1 ps at SS (the top's on a command path under its new 941.2 ps bound) | +5,642.6 and +4,022.5 ps at SS | sign-off |
-| flat timing, SS | tiles and top together | not run on rel-8 (`make checks` stopped before it) | setup +61.3 ps, hold +16.8 ps | `make check-flat-timing` |
-| flat timing, FF | tiles and top together | not run on rel-8 (`make checks` stopped before it) | setup +231.3 ps, hold +6.2 ps | `make check-flat-timing` |
-| stall enables, flat | slack through `run` and `swap` | not run on rel-8 (`make checks` stopped before it) | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `make check-flat-timing` |
-| core_clk skew, tiles and top | at most 100 ps | not run on rel-8 (`make checks` stopped before it) | 53.5 ps at SS, 36.3 ps at FF | `make check-flat-skew` |
+| flat timing, SS | tiles and top together | setup +61.0 ps, hold +16.8 ps | setup +61.3 ps, hold +16.8 ps | `make check-flat-timing` |
+| flat timing, FF | tiles and top together | setup +254.3 ps, hold +6.2 ps | setup +231.3 ps, hold +6.2 ps | `make check-flat-timing` |
+| stall enables, flat | slack through `run` and `swap` | `run` +123.4 ps setup at SS, +130.4 ps hold at FF; `swap` +459.9 ps and +69.4 ps | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `make check-flat-timing` |
+| core_clk skew, tiles and top | at most 100 ps | 56.7 ps at SS, 39.6 ps at FF | 53.5 ps at SS, 36.3 ps at FF | `make check-flat-skew` |
 | clock pin slew at TT | at most 60 ps, 54 ps held | tile as in release 1.2; top 41.4 ps | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | sign-off |
 | static IR drop | tile 1.0%, top 2.0% | tile as in release 1.2; top 1.92% (VDD) | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | sign-off |
 | power on the workload run, TT |  | tile 10.43 mW; top 161.6 mW with the tiles and the kit's RAM views | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | sign-off |
@@ -68,7 +68,7 @@ a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 | DRC and LVS | no error beyond a stock block's | both levels pass | both levels pass | sign-off |
 | mutants caught | 85% and 70% | top 93.3% and 95%; tile 96.7% and 100% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | 100% and 100% on both levels | sign-off |
-| scan chains | 19 at the top ports | not run on rel-8 (`make checks` stopped before it) | 19, all flushed (17,496 flops) | `make check-scan-shift` |
+| scan chains | 19 at the top ports | 19, all flushed (17,489 flops) | 19, all flushed (17,496 flops) | `make check-scan-shift` |
 
 ## Releases
 
@@ -135,7 +135,10 @@ Open:
 - In rel-8, `make checks` stopped on `check-scan-shift`, whose Verilator
   build took longer than its 420 s time-out while a `signoff run --release`
   and `make views` that we had started ran beside it (record Release runs,
-  section Run rel-8).
+  section Run rel-8). `make checks-final` on the same build afterwards,
+  beside CI, passed the SLVT share, four-state, reset synchronizer,
+  crossing bench, scan shift (all 19 chains), both floorplans, flat timing
+  and flat skew; its figures are in the table above.
 - Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
   cannot tell the two apart by `ID`.
 
