@@ -8,11 +8,12 @@ beam combiner adds their beams. The ports, ring frames and registers are
 specified in the Saury-BF interface document, whose section Ring holds the
 register map.
 
-Figures in these notes come from the release run rel-7 (release 1.2) and its
+Figures in these notes come from the release run rel-9 (release 1.2.1) and its
 sign-off, unless another source is named. Release 1.2.1 changes only the
 command crossing inside the top, so its ports, views and budgets are those
-described here. The figures of its run rel-8 are given in the README, and
-the figures of these notes have not been brought to rel-8. The corners are SS (0.63 V, 100 C), TT
+described here. Its top was placed and routed again, and the figures below
+that follow the layout are rel-9's. The tile is that of release 1.2, and its
+figures are unchanged. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Hand-off views
@@ -20,8 +21,8 @@ Hand-off views
 
 ``make views`` writes the views of each level into ``build/handoff/bf_tile/``
 and ``build/handoff/bf_top/``, from the finished databases of the build. The
-views described here were built from run rel-7 (release 1.2, commit
-8f89b92). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
+views described here were built from run rel-9 (release 1.2.1, commit
+a3e6840). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
 
 .. list-table::
    :header-rows: 1
@@ -110,26 +111,26 @@ cells. Since the drops of the two levels add, it is split between them:
      - the bump points on M9
      - the tile pins and the spine's cells
      - 2.0% (14 mV)
-     - 1.94%
+     - 1.92%
      - 1.74%
    * - both
      - the bump points on M9
      - the tile's cells
      - 3% (21 mV)
-     - 2.19%
+     - 2.17%
      - 2.01%
 
-The measured drops are the sign-off figures of rel-7, and the
+The measured drops are the sign-off figures of rel-9, and the
 last row is their sum. Both analyses take their sources as ideal supplies at
 0.70 V. Any drop ahead of the bumps (package, bumps and redistribution) is not
 in these figures and must be held by the chip.
 
 The top's analysis counts each tile with the 10.43 mW of the tile's workload
-run (rel-7) at its supply pins, and each RAM with the power of the kit's
+run (rel-9) at its supply pins, and each RAM with the power of the kit's
 view as installed plus the specification's figure: 7.35 mW for each delay RAM
 (5.85 mW and 1.5 mW) and 3.98 mW for each tap RAM (2.98 mW and 1.0 mW). That
 is more than the memories are expected to draw, so the top's drop is
-conservative. On the workload run at TT the top drew 161.5 mW (rel-7). With
+conservative. On the workload run at TT the top drew 161.6 mW (rel-9). With
 the specification's RAM power alone run top-r4's database read 1.41% on VDD
 and 1.55% on VSS. Each RAM has its own M5 and M7 straps over its supply pins
 (specification, section Power grid and IR drop).
@@ -177,20 +178,20 @@ Ports) count from the mean clock arrival at the top's registers:
      - transition at the port, core_clk / ring_clk (ps)
      - port capacitance, core_clk / ring_clk (fF)
    * - SS
-     - 354.2 / 121.1
-     - 19.0 / 10.5
-     - 19.4 / 59.0
-     - 3.51 / 15.43
+     - 355.5 / 120.0
+     - 36.8 / 11.4
+     - 18.7 / 57.0
+     - 3.30 / 14.87
    * - TT
-     - 274.7 / 91.3
-     - 13.1 / 8.5
-     - 13.7 / 39.4
-     - 3.69 / 15.79
+     - 275.0 / 90.4
+     - 25.6 / 9.1
+     - 13.2 / 38.1
+     - 3.48 / 15.23
    * - FF
-     - 229.7 / 75.3
-     - 9.4 / 7.7
-     - 10.8 / 27.6
-     - 3.97 / 16.35
+     - 229.5 / 74.6
+     - 17.9 / 8.2
+     - 10.4 / 26.7
+     - 3.76 / 15.78
    * - limit
      -
      - 47.1 / 500
@@ -198,38 +199,40 @@ Ports) count from the mean clock arrival at the top's registers:
      -
 
 The arrivals are the sign-off figures ``clock_arrival_core_clk_func_*_ns``
-and ``clock_arrival_ring_clk_func_*_ns`` of rel-7, counted from the clock edge
+and ``clock_arrival_ring_clk_func_*_ns`` of rel-9, counted from the clock edge
 at the driver's input. Port skew is sign-off's spread of the port registers'
 clock around that mean. The transitions are the largest rising ones that sta
 gives at the port from the hand-off netlist, SPEF and SDC of mode ``func``
 (the ``BUFx4_ASAP7_75t_L`` driver and the port's wire), and the
-capacitances those of the clock pins in the hand-off Liberty views; both
-were read on rel-6's hand-off, whose files rel-7 rebuilt unchanged but for
-the run name in the SDC headers.
+capacitances those of the clock pins in the hand-off Liberty views. Both
+were read on the hand-off of run rel-8 (commit 0e875cb), whose files rel-9
+rebuilt unchanged but for the run name in the SDC headers and the date line
+of the SPEF files.
 
 The chip's clock tree must give the converter receivers and the combiner's
 registers their edge at the block's mean register arrival, or the offset comes
 out of the port budgets. Counted from the edges at the ``core_clk`` port, at
-SS an ADC input launched on one edge must reach the pins by 779.2 ps after it
-(354.2 + 425) and hold until 354.2 ps after the next edge. A beam output
-launched on one edge settles by 920.4 ps after it (941.2 + 354.2 - 375) and
-changes no earlier than 354.2 ps after it.
+SS an ADC input launched on one edge must reach the pins by 780.5 ps after it
+(355.5 + 425) and hold until 355.5 ps after the next edge. A beam output
+launched on one edge settles by 921.7 ps after it (941.2 + 355.5 - 375) and
+changes no earlier than 355.5 ps after it.
 
 Every ``core_clk`` register of the tiles and the top together lies within
-53.5 ps at SS and 36.3 ps at FF, against the limit of 100 ps (``make
-check-flat-skew`` on rel-7). Sign-off gives the top's own registers a skew
-of 38.9 ps (rel-7) and each tile's 45.0 ps.
+56.7 ps at SS and 39.6 ps at FF, against the limit of 100 ps (``make
+check-flat-skew`` on rel-9, over 17,320 registers). Sign-off gives the top's
+own registers a skew of 56.7 ps (rel-9) and each tile's 45.0 ps.
 
 The kit limits the clock transition at a register pin to 60 ps at TT. The top
-reached 47.6 ps in rel-7, at ``u_tap_pipeline.out_data[45]`` behind the leaf
-buffer ``clkbuf_3_7_0_clk_flops_2``, and the tile 46.4 ps, at
+reached 41.4 ps in rel-9, at ``u_delay0.u_history.q[37]`` behind the clock
+gate ``u_delay0.u_history.group[1].u_gate.u_icg``, which the leaf buffer
+``clkbuf_1_0__f_clk_gates_0`` drives, and the tile 46.4 ps, at
 ``u_window.shift[1].u_sample.q[11]`` behind a clock gate clone. The clocks
 must reach the ports no slower than the transitions in the table.
 
 Inside the top each tile's clock pin is driven by a ``BUFx24_ASAP7_75t_L``
 from its column's tap. The tile's registers are clocked 149.6 ps (SS),
 109.4 ps (TT) and 86.7 ps (FF) after the edge at its clock port on average,
-with a port skew of 25.0 ps at SS against 47.1 ps (rel-7).
+with a port skew of 25.0 ps at SS against 47.1 ps (rel-9).
 
 Converter inputs of the four blocks
 -----------------------------------
@@ -287,7 +290,7 @@ chip's wiring.
 The ring ports have 5 ns each way, counted from the mean ``ring_clk`` arrival
 at the block's registers. Between two blocks the two budgets fill the whole
 period, so a direct connection rests on the margin beyond them. The sign-off
-of rel-7 left 4.51 ns of setup on the ring outputs and 4.02 ns on the ring
+of rel-9 left 4.50 ns of setup on the ring outputs and 4.07 ns on the ring
 inputs at SS (mode ``shift``, whose ring budgets are those of ``func``), and
 that margin must cover the wire between neighbours and the ``ring_clk`` skew
 between them.
@@ -320,21 +323,21 @@ chain   scan_in       scan_out       clock     flops  contents
 13      scan_in[13]   scan_out[13]   core_clk    956  ``u_tile6`` chain 1
 14      scan_in[14]   scan_out[14]   core_clk    955  ``u_tile7`` chain 0
 15      scan_in[15]   scan_out[15]   core_clk    956  ``u_tile7`` chain 1
-16      scan_in[16]   scan_out[16]   core_clk   1015  top, west half of the spine, from the ADC port registers
-17      scan_in[17]   scan_out[17]   core_clk   1016  top, east half of the spine, from the output registers
-18      scan_in[18]   scan_out[18]   ring_clk    177  top, ring interface and registers at the spine centre
+16      scan_in[16]   scan_out[16]   core_clk   1014  top, west half of the spine, from the ADC port registers
+17      scan_in[17]   scan_out[17]   core_clk   1014  top, east half of the spine, from the output registers
+18      scan_in[18]   scan_out[18]   ring_clk    173  top, ring interface and registers at the spine centre
 ======  ============  =============  ========  =====  ===================================================
 
 The lengths are those that ``make check-scan-shift`` traced in the final
-netlists of rel-7, where every chain was shifted through. Eight
+netlists of rel-9, where every chain was shifted through. Eight
 synchronizer flops of the top have no scan twin in the kit and are left out
 of the chains. The ten flops of the beam saturation change (spare
 ``DFFHQNx1`` cells, specification, section Release 1.3 change) stay outside
 the chains too, so that change leaves the chains and their lengths as they
 are, and these ten flops are neither loaded nor observed by scan. A full
-load takes 1016 shift cycles. Every link runs from a flop's QN to the next
+load takes 1014 shift cycles. Every link runs from a flop's QN to the next
 flop's SI, so a bit leaves a chain of N flops after N shifts, inverted when
-N is odd (chains 0, 2 and so on to 14, 16 and 18).
+N is odd (chains 0, 2 and so on to 14, and 18).
 
 The placement stage of each level writes the order of every chain, from
 ``scan_in`` at position 0, with each flop's location and inversion, to
@@ -406,4 +409,5 @@ run eco-r4 onto release 1.2's routed top, took 69 of the top's 240 spare
 cells: the ten flops, 58 gates and one spine repeater, 34 of them in groups
 05 to 07 beside the ring registers and the event synchronizers at the spine
 centre. After that change a later fix there takes its gates from groups 04
-and 08, about 29 um away.
+and 08, about 29 um away. The change has not been mapped onto release
+1.2.1, whose top is a new layout.

@@ -103,3 +103,8 @@ On the top, crossings (9 of 9), equiv, rtl, timing in both modes at every
 corner, DRC and LVS passed, and sign-off failed only on ``record``, whose
 rows were release 1.2's. The worst ring-to-core path met its 941.2 ps bound
 with 413.1 ps to spare at SS.
+
+The top's slack and exception rows were then recorded on rel-8's build.
+Run rel-9, a clean checkout of commit a3e6840, built the same databases
+byte for byte and gave SIGNOFF PASS at both levels, which made release
+1.2.1 (record Release runs, section Run rel-9).

@@ -5,6 +5,75 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-9
+---------
+
+Run rel-9 is release 1.2.1: ``make signoff THREADS=8`` on a clean checkout of
+commit a3e6840, the tree of run rel-8 with the top's slack and exception
+rows of runs/signoff.csv recorded on rel-8's build. Nothing else ran beside
+it until the tile's sign-off had passed. ``signoff run --release`` on the
+tile then ran beside the top's flow, and ``make views`` beside the top's
+sign-off once ``make checks`` had ended. ``signoff run --release`` on the
+top ran after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 60.5 min (synthesis to abstract and views)
+     - 13.8 min, beside the top's flow
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 135.3 min (synthesis to finish), of which the first route 69.0 min and the ECO stage 52.1 min
+     - 42.0 min, beside ``make checks`` (about 30 min) and then ``make views``
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 239.1 minutes (16:22:59 to 20:22:07 UTC), against 104.5 for
+rel-7. The top's first detailed route took 64.8 minutes (7.5 hours of CPU)
+and the ECO's detailed route 44.9, against 72 and 49 minutes in rel-8,
+whose first two hours shared the cores with a second build. The tile,
+whose databases are those of release 1.2, took 60.5 minutes against 31.5 in
+rel-7 (its detailed route 24.4 minutes), with the cores to itself, so this
+machine now runs the same flow about twice as slowly. We have not found
+why.
+
+Every database of both levels, the tile's LEF and Liberty views and both
+netlists are byte for byte those of rel-8, and so the tile's are those of
+release 1.2. ``strmcmp`` found both GDS files equal to rel-8's. So rel-9's
+figures are rel-8's, given in the section Run rel-8 below, and the top's
+ECO again found 204 hold endpoints and put in 254 hold buffers, left 22
+shapes below the clock nets' rule beside wires that it routed, and changed
+kept wires of 19 nets. The router's check over the spine found 157 markers
+on other nets, as in rel-8.
+
+``make checks`` passed every check, with the figures of rel-8's ``make
+checks-final``: SLVT share 14.4% of 234,339 cells; the four-state
+simulation; the ring reset synchronizer (passes on the RTL, catches stage2
+left unreset); the command crossing bench (76 of 76); the scan shift through
+all 19 chains (17,489 flops); both floorplans; flat timing at SS (setup
++61.0 ps, hold +16.8 ps) and FF (setup +254.3 ps, hold +6.2 ps); flat
+core_clk skew 56.7 ps at SS and 39.6 ps at FF over 17,320 registers.
+
+``make views`` wrote the hand-off views from rel-9's build, and they equal
+rel-8's but for the run name in the SDC headers and the date line of the
+SPEF files (the GDS files by ``strmcmp``). ``make check-handoff`` passed all eight sessions (both levels,
+both modes, SS and FF), with the sign-off's slacks to 0.1 ps. ``signoff run
+--release`` gave SIGNOFF PASS on the tile (29 passed) and SIGNOFF PASS on the
+top (31 passed). ``make rule-net-coupling`` on rel-9's sign-off extraction gave
+at most 0.49 fF a pair for the 22 shapes below the clock rule:
+
+::
+
+  clknet_0_clk_flops_0         _01378_               3      0.024   0.048      0.4877      5.00   9.760
+  22 shapes on 6 clock nets beside 8 nets in 9 pairs; largest share 9.760% (clknet_0_clk_flops_0 to _01378_, 0.4877 of 5.00 fF)
+
+This is more than release 1.2's 0.063 fF, on the top's new routing. Sign-off
+times it as grounded capacitance, and no crosstalk analysis was run.
+
 Run rel-8
 ---------
 

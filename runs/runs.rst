@@ -349,5 +349,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - not a release; tile databases equal release 1.2's; top route 77.4 min, ECO 56.3 min (254 hold buffers); views and hand-off check passed
+   * - rel-9
+     - both
+     - a3e6840 (release 1.2.1)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed); ``make checks`` passed
+     - tile +61.3, top +61.0
+     - 0
+     - tile +16.7, FF +6.2; top +24.0, FF +6.4
+     - none
+     - 0 router, 0 DRC beyond stock
+     - release 1.2.1; every database equal to rel-8's; top route 69.0 min, ECO 52.1 min (254 hold buffers); views, hand-off check and both ``--release`` runs passed
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing.

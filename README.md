@@ -9,7 +9,7 @@ beams per input are summed into two complex 16-bit beams per cycle. The top
 level, `bf_top`, holds ten SRAMs and eight instances of one hardened tile,
 `bf_tile`.
 
-![bf_top of release 1.2 (run rel-7; the picture was rendered from run top-r7's GDS, which `strmcmp` found equal to rel-7's): eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
+![bf_top of release 1.2.1 (run rel-9, rendered from its GDS by `make pictures`): eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
 
 The design is described in `doc/`: the specification, the interface (ports,
 ring frames and registers), the design review table and integration notes.
@@ -29,20 +29,18 @@ the command crossing bench shows (record Release 1.2.1: command crossing).
 
 ## Targets and results
 
-Release 1.2 is run rel-7, `make signoff THREADS=8` on a clean checkout of
-commit 8f89b92 (records Release runs, section Run rel-7, and Release 1.2
-rebuild). Beside it stand the figures of run rel-8, the same on a clean
-checkout of commit 0e875cb with the command crossing mends, which is not a
-release (its top fails `record`). The tile of both is the same, byte for
-byte. runs/signoff.csv holds release 1.2's rows, with the top's slack and
-exception rows from rel-8. SS is 0.63 V and 100 C, with 5%
+Release 1.2.1 is run rel-9, `make signoff THREADS=8` on a clean checkout of
+commit a3e6840 (record Release runs, section Run rel-9). Beside it stand the
+figures of release 1.2, run rel-7 of commit 8f89b92. The tile of both
+releases is the same, byte for byte. runs/signoff.csv holds release 1.2.1's
+rows. SS is 0.63 V and 100 C, with 5%
 derates and the specified uncertainties. The RAMs have a typical timing view
 only, so every figure on a RAM path at SS and FF is an estimate. The top's IR
 drop and power include the placeholder power of the kit's RAM views (5.85 mW
 a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 1.0 mW.
 
-| target | required | rel-8 (0e875cb, not released) | release 1.2 (rel-7) | source |
+| target | required | release 1.2.1 (rel-9) | release 1.2 (rel-7) | source |
 |---|---|---|---|---|
 | tile setup | 941.2 ps period | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | sign-off |
 | tile hold | SS and FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | sign-off |
@@ -72,75 +70,61 @@ a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 
 ## Releases
 
-Release 1.2 is the latest release: commit 8f89b92, built by run rel-7, `make
-signoff THREADS=8` on a clean checkout with an empty build folder, 104.5
-minutes for both levels with their sign-off and `make checks` (record
-Release runs, section Run rel-7). Its tile and top both gave SIGNOFF PASS,
-`make views` and `make check-handoff` passed on its build, and `signoff run
---release` gave SIGNOFF PASS on both levels. It adds spare cells at both
-levels and fixes four defects of release 1.1 at their cause (record Release
-1.2 rebuild). Run rel-6, of commit e062d7a, signed off both levels with the
-same databases, but `make check-handoff` failed on it, on the spare flops,
-which the check had not been written for (record Release runs, section Run
-rel-6).
-
-Release 1.2.1 is not made. Its clean-checkout run rel-8, of commit 0e875cb,
-gave SIGNOFF PASS on the tile and SIGNOFF FAIL on the top on `record` alone
-(record Release runs, section Run rel-8). Every other check of the top
-passed.
-
-Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes), with no spare
-cell, and release 1.0 commit 7a2f7ea (run rel-4).
-
-## Status
-
-Release 1.2.1 is not made. It mends two faults of the command crossing, and
-nothing else changes (record Release 1.2.1: command crossing):
-- An abandoned load's outcome now crosses with the command's acknowledge, so
+Release 1.2.1 is the latest release: commit a3e6840, built by run rel-9,
+`make signoff THREADS=8` on a clean checkout with an empty build folder,
+239 minutes for both levels with their sign-off and `make checks`
+(record Release runs, section Run rel-9). Its tile and top both gave SIGNOFF
+PASS, `make views` and `make check-handoff` passed on its build, and
+`signoff run --release` gave SIGNOFF PASS on both levels. It mends two
+faults of release 1.2's command crossing, and nothing else changes (record
+Release 1.2.1: command crossing):
+- An abandoned load's outcome crosses with the command's acknowledge, so
   the `STATUS` read that first shows `busy` clear also shows
-  `load_abandoned` (interface notes, Commands). It crossed on an event
-  toggle of its own before, and with 0.5 ns of skew between the two paths
-  `busy` read clear one ring cycle ahead of the bit.
+  `load_abandoned` (interface notes, Commands). In release 1.2 it crossed
+  on an event toggle of its own, and with 0.5 ns of skew between the two
+  paths `busy` read clear one ring cycle ahead of the bit.
 - Every path from `ring_clk` to `core_clk` is timed within one `core_clk`
   period, so a request that a ring reset starts after a finished command
   reads the cleared command and window registers, a read of SRAM 0, word 0
-  (specification, Resets). With the earlier 9.7 ns bound such a request
+  (specification, Resets). With release 1.2's 9.7 ns bound such a request
   could replay a write word or a load with half-cleared fields.
+
+The tile of release 1.2.1 is release 1.2's, byte for byte. The top was
+placed and routed again from the changed RTL and constraints. Run rel-8, of
+commit 0e875cb, built the same layout, and its top failed `record` only
+because the figures that the change moves had not been recorded yet
+(record Release runs, section Run rel-8).
+
+Release 1.2 was commit 8f89b92 (run rel-7, 104.5 minutes), with spare cells
+at both levels. Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes),
+with no spare cell, and release 1.0 commit 7a2f7ea (run rel-4).
+
+## Status
+
+Release 1.2.1 gives SIGNOFF PASS at both levels from its clean-checkout run
+rel-9: bf_tile with 29 passed and record 16 of 16, bf_top with
+31 passed and record 17 of 17. Its figures are those of
+this README's table.
 
 Closed:
 - `make check-command-crossing` runs the project's own bench of the crossing
   (Icarus, the real `bf_control` with path delays and late synchronizer
-  stages within the constraints' bounds). It passes all 76 cases on commit
-  0e875cb, and `make check-command-crossing-release-1.2` shows release 1.2
-  failing 39 of 86 cases on both faults. CI runs the first.
+  stages within the constraints' bounds). It passes all 76 cases, and `make
+  check-command-crossing-release-1.2` shows release 1.2 failing 39 of 86
+  cases on both faults. CI runs the first.
 - Bench, coverage (100% of lines and branches) and mutants (top 93.3% and
   95%, the three known survivors) pass on the mended RTL, as do
-  `check-xprop` and `check-reset-sync`. CI passed on a clean clone of
-  0e875cb with an empty HOME.
-- Run rel-8, `make signoff THREADS=8` on a clean checkout of 0e875cb: the
-  tile gave SIGNOFF PASS (28 passed, record 16 of 16) with databases equal
-  to release 1.2's, and `signoff run --release` on it passed too. Of the
-  top's checks, 29 passed, crossings (9 of 9) and equiv (6 of 6) included.
-  `make views` and `make check-handoff` passed on rel-8's build.
+  `check-xprop` and `check-reset-sync`.
+- `make checks` passed every check in rel-9, and `make views` and `make
+  check-handoff` passed on its build.
+- The integration notes give rel-9's figures.
 
 Open:
-- The top's `record` failed on three figures that the change moves: the
-  SS setup slack (+61.0 ps against release 1.2's +82.3, beyond the band of
-  18.8 ps), the sum of the maximum delays (10.641 ns against 9.7, the new
-  941.2 ps bound) and the endpoints under exceptions (692 against 696, the
-  event synchronizer removed). runs/signoff.csv now holds rel-8's top
-  figures, recorded on its build, so the next clean-checkout run of this
-  flow can sign the top off. That run, `signoff run --release` on the top
-  and the top's figures in this README are the next step.
-- In rel-8, `make checks` stopped on `check-scan-shift`, whose Verilator
-  build took longer than its 420 s time-out while a `signoff run --release`
-  and `make views` that we had started ran beside it (record Release runs,
-  section Run rel-8). `make checks-final` on the same build afterwards,
-  beside CI, passed the SLVT share, four-state, reset synchronizer,
-  crossing bench, scan shift (all 19 chains), both floorplans, flat timing
-  and flat skew; its figures are in the table above.
 - Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
   cannot tell the two apart by `ID`.
+- The command crossing bench rebuilds copies of the registers that it
+  forces, sweeps the path delays at discrete points, and leaves out the
+  top's own `swap_in_flight` logic.
 
 ### Beam saturation change
 
@@ -156,18 +140,13 @@ rule check (65 new shapes below the clock nets' double spacing in run
 eco-r4), and equiv and rtl fail on the spare flops' names. On release
 1.2.1 it needs its patch and its ECO stage redone on the new layout.
 
-The 22 shapes that release 1.2's hold ECO left below the clock nets' double
-spacing have at most 0.063 fF of coupling a pair in release 1.2's sign-off
-extraction (`make rule-net-coupling`, SS): under 0.7% of the clock net's
-total on the trunk, tap, tile and tree nets, and 12.2%, 12.6% and 44.4% on
-three short stubs of 0.08, 0.28 and 0.14 fF in all.
+### Design and flow
 
-### Release 1.2
-
-Release 1.2 gives SIGNOFF PASS at both levels from its clean-checkout run
-rel-7: bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed
-and record 17 of 17. `make checks` and `make check-handoff` passed on its
-build. Its figures are those of this README's table, from rel-7.
+Releases 1.2 and 1.2.1 share the tile, the floorplan and the flow. Release
+1.2 gave SIGNOFF PASS at both levels from its clean-checkout run rel-7:
+bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed and
+record 17 of 17. The points below hold for both, with release 1.2.1's
+figures where the top's new layout changed them.
 
 Closed:
 - The specification, interface document and design review table; the full
@@ -193,11 +172,11 @@ Closed:
   placement, and the tree stage no longer splits gates. On rel-3's
   placement the tree stage stopped at 101.6 ps estimated; with clones it
   ends at 39.7 ps. Routed, the worst clock pin at TT is 46.4 ps in the tile
-  and 47.6 ps in the top.
+  and 41.4 ps in the top (rel-9).
 - The upper tile row stands midway between the router's gcell lines, which
   the route stage checks (700 pins crossed on rel-5's database, none on
-  top-r7 and rel-7). The ECO routes of top-r7, rel-6 and rel-7 met no
-  DRT-1231 and made no retry.
+  top-r7, rel-7 and rel-9). The ECO routes of top-r7, rel-6, rel-7 and
+  rel-9 met no DRT-1231 and made no retry.
 - The ECO stage checks the clock nets' double-spacing rule itself after its
   route, since the router's `check_drc` does not apply it. It stops on a
   router marker on those nets, on a changed clock wire and on a shape below
@@ -210,31 +189,31 @@ Closed:
 
 Open and weak points:
 - The ECO route leaves wires that it routed at the layer's own spacing
-  beside the clock nets' double-spacing rule: 22 shapes of 10 clock nets
-  beside 9 nets in release 1.2 (as in top-r7), and 60 in rel-5, which the
-  hand-run check had missed. Routing those nets again under the trunk's rule left the same 22
-  places, most of them at pin access. The stage reports them and goes on
-  (record Release 1.2 rebuild, section ECO route and the clock rule). A fix
-  needs the ECO to route with the rules kept, and the router loses its
-  taper marks on read-back, which gives false markers. Their coupling in
-  the sign-off extraction is at most 0.063 fF a pair, 0.03% to 0.64% of the
-  trunk, tap and tree nets' totals, and 12% to 44% only on three stubs of
-  0.08 to 0.28 fF (`make rule-net-coupling`; release 1.2 as rebuilt on
-  this machine).
-- The top's IR drop on the kit's RAM views is 1.94% on VDD against 2.0%
-  (1.89% in rel-5), at a clock tree buffer beside the west tap RAM.
-- The top's worst data slew at SS is 304.3 ps at `place4581/Y` against
+  beside the clock nets' double-spacing rule: 22 shapes on 6 clock nets
+  beside 8 nets in release 1.2.1, 22 in release 1.2, and 60 in rel-5, which
+  the hand-run check had missed. In release 1.2, routing those nets again
+  under the trunk's rule left the same 22 places, most of them at pin
+  access. The stage reports them and goes on (record Release 1.2 rebuild,
+  section ECO route and the clock rule). A fix needs the ECO to route with
+  the rules kept, and the router loses its taper marks on read-back, which
+  gives false markers. In rel-9's sign-off extraction at SS their coupling
+  is at most 0.49 fF a pair (`make rule-net-coupling`). The largest share
+  is 9.8% of `clknet_0_clk_flops_0`'s 5.00 fF, beside `_01378_`, and 4.9%
+  of a 0.43 fF stub. Every other pair is under 1%. Sign-off times these as
+  grounded capacitance, and no crosstalk analysis was run on them.
+- The top's IR drop on the kit's RAM views is 1.92% on VDD against 2.0%,
+  at the clock tree buffer `clkbuf_4_2__f_clk_flops_1`.
+- The top's worst data slew at SS is 302.5 ps at `place4562/Y` against
   320 ps.
-- Hold at FF is +7.3 ps in the top, at `ring_in_valid`, and +6.2 ps in the
-  tile; the RAM paths are estimates on the RAMs' typical view.
-- The ECO route takes 21 to 23 minutes however few nets it routes, since
+- Hold at FF is +6.4 ps in the top, at the delay RAM pin
+  `u_delay4.u_sram.u_ram/waddr_in[4]`, and +6.2 ps in the tile. RAM paths
+  are estimates on the RAMs' typical view.
+- The ECO route took 44.9 minutes in rel-9 for 254 hold buffers, since
   the router builds its workers over the whole die in each pass.
 - The router's own check (`drt::check_drc`), which the ECO stage runs over
-  the spine, finds 164 markers on signal nets (116 end-of-line keep-out,
-  30 spacing, 11 end-of-line spacing, 5 corner spacing, 2 minimum width on
-  M2 to M5). The same 164 stand on the first route's database before the
-  ECO, whose detailed route ended with no violation, and sign-off's DRC
-  reports no error; we have not examined each of them.
+  the spine, finds 157 markers on signal nets in rel-9 (164 in release
+  1.2). The ECO's detailed route ended with no violation, and sign-off's
+  DRC reports no error. We have not examined each of them.
 - Mutants that survive the bench:
   - top: the ring reset synchronizer's second stage left without its reset.
     The sign-off command's mutation simulation (its Yosys netlist in
