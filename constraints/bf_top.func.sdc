@@ -92,7 +92,8 @@ set_max_delay 9700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # request toggle and the command and window registers on one ring_clk edge, and the cleared toggle can start a
 # request that the loader takes at the second core_clk edge after its first synchronizer stage. Held to one period,
 # the cleared fields are at the loader a period before that edge, so the request is a read of SRAM 0, word 0.
-# A command posted before the reset is taken within four core_clk periods, ahead of the clear.
+# A command posted on the last ring_clk edge before the reset pin falls is taken by the sixth core_clk edge after the
+# pin, which this bound and a ring clock insertion delay below one period ensure; the reset's clear acts first there.
 set_max_delay 941.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

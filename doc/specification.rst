@@ -340,6 +340,14 @@ the clear of its half of each handshake is a synchronous event for every flop
 that sees it. While either domain is in reset, both halves of every crossing
 are cleared.
 
+A command posted on the last ``ring_clk`` edge before ``ring_rst_n`` falls is
+carried out. Its request toggle reaches the core's synchronizer less than two
+``core_clk`` periods after the pin, since the path is timed within one period
+and the ring clock's insertion delay is shorter than one. With a first stage
+that resolves late, the loader takes the request by the sixth ``core_clk``
+edge after the pin. The ring reset therefore passes three more plain flops in
+the core domain, and the clear of the core half acts first at that sixth edge.
+
 A ring reset clears the request toggle and the command and window registers
 on the same ``ring_clk`` edge. The cleared toggle can reach the loader before
 the core half is cleared and start a request. Every path from ``ring_clk`` to

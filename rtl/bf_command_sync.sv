@@ -57,12 +57,12 @@ module bf_command_sync (
     .q     (request_level)
   );
 
-  // The clear does not block a request already at the second stage, so a
-  // command posted just before a ring reset is still carried out. A toggle
-  // cleared by the reset can start a request before the clear arrives here.
-  // The command fields are cleared on the same ring edge and timed to reach
-  // the loader within one core_clk period, so that request reads SRAM 0,
-  // word 0 and changes nothing.
+  // A ring reset's clear first acts here at the edge at which the loader takes
+  // a command posted just before the reset at the latest (bf_control), so that
+  // command is still carried out. The toggle cleared by the reset can start a
+  // request before the clear arrives. The command fields are cleared on the
+  // same ring edge and timed to reach the loader within one core_clk period,
+  // so that request reads SRAM 0, word 0 and changes nothing.
   assign request = request_level ^ request_taken;
 
   always_ff @(posedge core_clk) begin

@@ -24,6 +24,8 @@ module bf_control (
   logic ring_rst;
   logic core_reset_at_ring;
   logic ring_reset_at_core;
+  logic ring_reset_held;
+  logic [2:0] ring_reset_delay;
   logic core_in_reset;           // core reset, used by the ring domain
   logic ring_in_reset;           // ring reset, used by the core domain
   logic ring_clear;
@@ -66,8 +68,22 @@ module bf_control (
     .clk   (core_clk),
     .clear (1'b0),
     .d     (ring_reset_at_core),
-    .q     (ring_in_reset)
+    .q     (ring_reset_held)
   );
+
+  // The request toggle of a command posted on the last ring_clk edge before
+  // the ring reset pin falls reaches the request synchronizer less than two
+  // core_clk periods after the pin reaches this domain: one period of path
+  // and the ring clock's insertion delay, which is shorter than a period. The
+  // synchronizer's second stage holds the request by the fourth core_clk edge
+  // after the pin, or by the fifth if its first stage resolves late, and the
+  // loader takes it at the next edge. Three more flops make the ring reset's
+  // clear act first at the sixth edge, so that this command is carried out.
+  always_ff @(posedge core_clk) begin
+    ring_reset_delay <= {ring_reset_delay[1:0], ring_reset_held};
+  end
+
+  assign ring_in_reset = ring_reset_delay[2];
 
   // Both halves of every crossing are cleared while either domain is in reset.
   assign ring_clear = ring_rst | core_in_reset;
