@@ -866,6 +866,153 @@ module crossing_tb #(
     verdict($sformatf(", a request taken after the reset at %0d", requests_after_reset));
   endtask
 
+  // RING RESET WITH A COMMAND OUTSTANDING
+  // The COMMAND frame is posted alone on an idle ring, so that the edge that executes it is known in advance. The
+  // pin falls a set time after that edge, and a stretch puts the core edges at a set phase against it.
+  localparam int RACE_OFFSETS = 5;
+  localparam int RACE_PHASES = 10;
+  localparam int IDLE_LIMIT = 256;
+
+  bit          recording = 1'b0;
+  logic [68:0] tap_record [$];
+  int          lost = 0;
+
+  always @(negedge core_clk) begin
+    if (recording && tap_valid === 1'b1) tap_record.push_back({tap_addr, tap_data});
+  end
+
+  task automatic write_window(input int beam, input logic [7:0] address, input logic [63:0] word);
+    logic [31:0] echo;
+    @(posedge ring_clk);
+    post_frame(RING_WRITE, ADDR_WIN_ADDR, {23'd0, beam[0], address});
+    post_frame(RING_WRITE, ADDR_WIN_DATA_LO, word[31:0]);
+    post_frame(RING_WRITE, ADDR_WIN_DATA_HI, word[63:32]);
+    take_response(ADDR_WIN_ADDR, echo);
+    take_response(ADDR_WIN_DATA_LO, echo);
+    take_response(ADDR_WIN_DATA_HI, echo);
+  endtask
+
+  task automatic command_then_ring_reset(input logic [31:0] command, input longint offset, input longint phase);
+    longint executed;
+    logic   toggle_before;
+
+    @(posedge ring_clk);
+    if (beats.size() != 0 || responses.size() != 0) bench_error("the ring is not idle before the command");
+    post_frame(RING_WRITE, ADDR_COMMAND, command);
+    executed = last_ring_edge + 4 * RING_PERIOD;
+    toggle_before = dut.u_command_sync.request_toggle;
+    @(posedge core_clk);
+    core_edge_at(executed + phase);
+
+    #(ns(executed - 1 - now_ticks()));
+    if (dut.u_command_sync.request_toggle !== toggle_before) bench_error("the COMMAND frame was executed early");
+    #(ns(executed + offset - now_ticks()));
+    if (dut.u_command_sync.request_toggle === toggle_before) bench_error("the COMMAND frame was not executed");
+    if ((last_core_edge - executed - phase) % CORE_PERIOD != 0) bench_error("the core edges are off their phase");
+    ring_rst_n = 1'b0;
+    #(ns(RESET_LENGTH));
+    ring_rst_n = 1'b1;
+    ring_ready();
+    if (responses.size() != 0) bench_error("a response came through the ring reset");
+
+    for (int n = 0; n < IDLE_LIMIT && dut.u_loader.state !== 0; n++) @(posedge core_clk);
+  endtask
+
+  task automatic ring_reset_during_command(input bit load);
+    longint      offsets [RACE_OFFSETS];
+    longint      phase;
+    logic [63:0] word;
+    logic [63:0] expected;
+    logic [63:0] stored;
+    logic [68:0] tap_word;
+    logic [7:0]  address;
+    logic [3:0]  set;
+    int          beam;
+    int          serial;
+    string       point;
+    string       changes;
+
+    offsets = '{ps_ticks(50.0), ps_ticks(300.0), ps_ticks(600.0), ps_ticks(1000.0), ps_ticks(2500.0)};
+    reset_both();
+    serial = 0;
+
+    for (int prior = 0; prior < 2; prior++) begin
+      for (int o = 0; o < RACE_OFFSETS; o++) begin
+        for (int k = 0; k < RACE_PHASES; k++) begin
+          serial++;
+          phase = CORE_PERIOD * (2 * k + 1) / (2 * RACE_PHASES);
+          beam = serial % 2;
+          address = 8'h40 + 8'(serial);
+          set = 4'(1 + serial % 15);
+          word = {32'hC0DE_0000 | 32'(serial), 32'h7E57_0000 | 32'(serial)};
+          if (load) begin
+            point = $sformatf("load of set %0d", set);
+          end else begin
+            point = $sformatf("word write to SRAM %0d word %h", beam, address);
+          end
+          point = $sformatf("%s, request toggle %0d before, ring reset %0.2f ns after the COMMAND edge", point, prior,
+                            ns(offsets[o]));
+          point = $sformatf("%s, first core edge %0.3f ns after it", point, ns(phase));
+
+          // set up
+          preload_srams();
+          if (dut.u_command_sync.request_toggle !== 1'b0) bench_error("the request toggle is not clear after a reset");
+          if (prior == 1) write_word(0, 8'h10, 64'h0123_4567_89AB_CDEF);
+          if (dut.u_command_sync.request_toggle !== 1'(prior)) bench_error("the request toggle is not as planned");
+          if (!load) write_window(beam, address, word);
+          snapshot_srams();
+          tap_record.delete();
+          recording = 1'b1;
+
+          // race
+          if (load) begin
+            command_then_ring_reset(COMMAND_LOAD | (32'(set) << 4), offsets[o], phase);
+          end else begin
+            command_then_ring_reset(COMMAND_WRITE_WORD, offsets[o], phase);
+          end
+          recording = 1'b0;
+          points++;
+
+          // outcome
+          if (dut.u_loader.state !== 0) begin
+            miss($sformatf("%s: the loader is still busy %0d core_clk cycles after the ring reset", point, IDLE_LIMIT));
+          end
+          if (load) begin
+            changes = sram_changes();
+            if (changes != "") miss($sformatf("%s: %s", point, changes));
+            if (tap_record.size() == 0) begin
+              lost++;
+              miss($sformatf("%s: lost, no word sent on the tap bus", point));
+            end else if (tap_record.size() != 32) begin
+              miss($sformatf("%s: %0d words sent on the tap bus, not 32", point, tap_record.size()));
+            end else begin
+              for (int i = 0; i < 32; i++) begin
+                expected = sram_before[i / 2 % 2][{set, 3'(i / 4), 1'(i)}];
+                tap_word = tap_record[i];
+                if (tap_word !== {5'(i), expected}) begin
+                  miss($sformatf("%s: tap word %0d is %h at address %0d, not %h", point, i, tap_word[63:0],
+                                 tap_word[68:64], expected));
+                  break;
+                end
+              end
+            end
+          end else begin
+            stored = (beam == 0) ? dut.u_taps.u_sram_beam0.memory[address] : dut.u_taps.u_sram_beam1.memory[address];
+            if (stored !== word) begin
+              lost++;
+              miss($sformatf("%s: lost, the word reads %h, not %h", point, stored, word));
+            end else begin
+              sram_before[beam][address] = word;
+              changes = sram_changes();
+              if (changes != "") miss($sformatf("%s: %s besides the word written", point, changes));
+            end
+          end
+        end
+      end
+    end
+    verdict($sformatf(", %0d commands lost", lost));
+  endtask
+
   // SYNCHRONIZER LIST
   // Each reset pin falls off every clock edge, so that the synchronizers it feeds can tell it from a flop.
   task automatic off_edge();
@@ -914,6 +1061,8 @@ module crossing_tb #(
     else if (scenario == "abandon_then_core_reset") abandon_then_core_reset();
     else if (scenario == "ring_reset_after_write_word") ring_reset_after_command(1'b0);
     else if (scenario == "ring_reset_after_load") ring_reset_after_command(1'b1);
+    else if (scenario == "ring_reset_during_write_word") ring_reset_during_command(1'b0);
+    else if (scenario == "ring_reset_during_load") ring_reset_during_command(1'b1);
     else bench_error($sformatf("unknown scenario '%s'", scenario));
   end
 

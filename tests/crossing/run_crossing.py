@@ -38,6 +38,11 @@ FLAG_CASES = {"abandoned_load": ["500", "bound"], "abandon_then_core_reset": ["b
 # a case keeps to one: op and address late after a word write, op and set bits 3 and 1 late after a load.
 FIELD_PATTERNS = {"ring_reset_after_write_word": 6, "ring_reset_after_load": 5}
 FIELD_PATTERN = {"ring_reset_after_write_word": 0, "ring_reset_after_load": 1}
+# Commands met by a ring reset sweep the request synchronizer alone: its path from none up to the bound, and a late
+# first stage. These cases run longest, so they go first.
+REQUEST_SYNC = "u_command_sync.u_request_sync"
+REQUEST_SCENARIOS = ["ring_reset_during_write_word", "ring_reset_during_load"]
+REQUEST_MODES = ["delay-300", "delay-600", "delay-bound", "late"]
 CASE_TIMEOUT = 120
 COMPILE_TIMEOUT = 120
 
@@ -148,8 +153,22 @@ def discover(label, binary, work, bound_args):
     return sorted(syncs)
 
 
-def build_cases(syncs, bounds, held_flag):
+def build_cases(label, syncs, bounds, held_flag):
     cases = []
+    request_paths = [path for path, _, _ in syncs if path.split(".dut.", 1)[-1] == REQUEST_SYNC]
+    if len(request_paths) != 1:
+        fail(label, f"{len(request_paths)} synchronizers are named {REQUEST_SYNC}, not one")
+    for scenario in REQUEST_SCENARIOS:
+        cases.append(Case(f"{scenario}/none", scenario))
+        for mode in REQUEST_MODES:
+            if mode == "late":
+                settings = [f"+sync_late={request_paths[0]}"]
+            else:
+                wanted = bounds["ring_to_core"] if mode == "delay-bound" else float(mode.split("-")[1])
+                delay = min(wanted, bounds["ring_to_core"])
+                settings = [f"+sync_delay={request_paths[0]}", f"+sync_delay_ps={delay:g}"]
+            cases.append(Case(f"{scenario}/{mode}/{REQUEST_SYNC}", scenario, settings, 1))
+
     for scenario, domain, modes in SCENARIOS:
         if scenario in FIELD_PATTERNS:
             for pattern in range(FIELD_PATTERNS[scenario]):
@@ -190,6 +209,7 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--no-held-flag", action="store_true")
     parser.add_argument("--expect-fail", action="append", default=[])
+    parser.add_argument("--only-expected", action="store_true")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4)
     args = parser.parse_args()
 
@@ -213,7 +233,7 @@ def main():
     syncs = discover(label, binary, args.work, bound_args)
     for path, domain, source in syncs:
         print(f"crossing ({label}): synchronizer {path.split('.dut.', 1)[-1]} on {domain}_clk, input {source}")
-    cases = build_cases(syncs, bounds, held_flag)
+    cases = build_cases(label, syncs, bounds, held_flag)
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(lambda case: run_case(binary, args.work, case, bound_args), cases))
 
@@ -247,6 +267,12 @@ def main():
               f"{', '.join(hits)}")
     if unmet:
         print(f"FAIL  crossing ({label}): expected failures not seen: {', '.join(unmet)}")
+        sys.exit(1)
+    unexpected = [result.case.ident for result in failed
+                  if not any(result.case.ident.startswith(prefix) for prefix in args.expect_fail)]
+    if args.only_expected and unexpected:
+        print(f"FAIL  crossing ({label}): {len(unexpected)} cases failed without being expected: "
+              f"{', '.join(unexpected)}")
         sys.exit(1)
     print(f"PASS  crossing ({label}): the expected cases fail ({len(failed)} of {len(results)} cases failed)")
 
