@@ -34,7 +34,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The early checks take the tile's views from its placed database, since CI does not route the tile.
 .PHONY: ci bench early check-floorplan
-ci: bench check-command-crossing
+ci: bench check-command-crossing check-command-crossing-mutants
 	$(MAKE) --no-print-directory early check-floorplan TILE_VIEW_STAGE=place
 
 bench:

@@ -15,10 +15,15 @@ module bf_sync (
   logic    d_taken;
   bit      delayed = 1'b0;
   bit      late = 1'b0;
+  bit      aperture_late = 1'b0;
   realtime delay = 0.0;
+  realtime aperture = 0.0;
+  realtime moved = 0.0;
   string   path;
   string   pattern;
   real     delay_ps;
+  real     insertion_ps = 0.0;
+  real     aperture_ps;
   realtime first_edge;
   string   domain = "unknown";
   bit      reset_fed = 1'b0;
@@ -40,14 +45,28 @@ module bf_sync (
         $fatal(1, "synchronizer settings");
       end
       delayed = 1'b1;
-      delay = delay_ps / 1000.0;
       crossing_tb.sync_delay_count++;
-      $display("SYNC DELAY %s %0.1f ps", path, delay_ps);
+      if ($value$plusargs("ring_insertion_ps=%f", insertion_ps)) begin
+        $display("SYNC DELAY %s %0.1f ps after a ring clock insertion delay of %0.1f ps", path, delay_ps, insertion_ps);
+      end else begin
+        $display("SYNC DELAY %s %0.1f ps", path, delay_ps);
+      end
+      delay = (delay_ps + insertion_ps) / 1000.0;
     end
     if ($value$plusargs("sync_late=%s", pattern) && has_part(path, pattern)) begin
       late = 1'b1;
       crossing_tb.sync_late_count++;
       $display("SYNC LATE %s", path);
+    end
+    if ($value$plusargs("sync_aperture=%s", pattern) && has_part(path, pattern)) begin
+      if (!$value$plusargs("sync_aperture_ps=%f", aperture_ps) || aperture_ps <= 0.0) begin
+        $display("FAIL  %s: bench error: +sync_aperture needs +sync_aperture_ps", path);
+        $fatal(1, "synchronizer settings");
+      end
+      aperture_late = 1'b1;
+      aperture = aperture_ps / 1000.0;
+      crossing_tb.sync_aperture_count++;
+      $display("SYNC APERTURE %s %0.1f ps", path, aperture_ps);
     end
   end
 
@@ -56,10 +75,13 @@ module bf_sync (
 
   assign d_taken = delayed ? d_delayed : d;
 
+  always @(d_taken) moved = $realtime;
+
   // STAGES
   // A late instance keeps the old value in its first stage for one edge after its input changes, as a
-  // metastable flop that resolved the wrong way would.
-  always_ff @(posedge clk) begin
+  // metastable flop that resolved the wrong way would. An aperture instance does so only at an edge that
+  // comes less than the aperture after its input moved, and counts each such edge for the bench.
+  always @(posedge clk) begin
     if (clear) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
@@ -67,6 +89,8 @@ module bf_sync (
     end else begin
       if (late && !held && d_taken !== stage1) begin
         held <= 1'b1;
+      end else if (aperture_late && d_taken !== stage1 && $realtime - moved < aperture) begin
+        crossing_tb.aperture_late_edges++;
       end else begin
         stage1 <= d_taken;
         held <= 1'b0;

@@ -5,13 +5,27 @@ CROSSING_RELEASE_COMMIT := 8f89b92
 CROSSING_RELEASE := $(CROSSING_BUILD)/release-1.2
 CROSSING_RELEASE_1_2_1_COMMIT := a3e6840
 CROSSING_RELEASE_1_2_1 := $(CROSSING_BUILD)/release-1.2.1
+CROSSING_MUTANTS := $(CROSSING_BUILD)/mutants
+
+# Cases of a command met by a ring reset, one for each request synchronizer mode named
+crossing_request_cases = $(foreach scenario,ring_reset_during_write_word ring_reset_during_load,\
+  $(foreach mode,$(1),$(scenario)/$(mode)/u_command_sync.u_request_sync))
 
 # A command posted just before a ring reset is lost when the request toggle's path is long or its first synchronizer
 # stage resolves late, in both releases.
-CROSSING_LOST_TO_RING_RESET := $(foreach scenario,ring_reset_during_write_word ring_reset_during_load,\
-  $(foreach mode,delay-300 delay-600 delay-bound late,$(scenario)/$(mode)/u_command_sync.u_request_sync))
+CROSSING_LOST_TO_RING_RESET := $(call crossing_request_cases,delay-300 delay-600 delay-bound late delay-bound-aperture \
+  delay-bound-ring-insertion-930 delay-bound-ring-insertion-930-aperture)
 
-.PHONY: check-command-crossing check-command-crossing-release-1.2 check-command-crossing-release-1.2.1
+# With one flop of ring_reset_delay the clear acts at the fourth core_clk edge after the pin, so a request that the
+# loader would take at the fifth is lost. With two flops it acts at the fifth. Only a toggle delayed by the ring
+# clock's insertion delay whose first stage then resolves late, with the pin falling just after the COMMAND edge, is
+# taken as late as the sixth.
+CROSSING_LOST_WITH_ONE_FLOP := $(call crossing_request_cases,delay-bound-aperture delay-bound-ring-insertion-930 \
+  delay-bound-ring-insertion-930-aperture)
+CROSSING_LOST_WITH_TWO_FLOPS := $(call crossing_request_cases,delay-bound-ring-insertion-930-aperture)
+
+.PHONY: check-command-crossing check-command-crossing-release-1.2 check-command-crossing-release-1.2.1 \
+  check-command-crossing-mutants
 
 check-command-crossing:
 	@mkdir -p $(CROSSING_BUILD)/working-tree
@@ -48,3 +62,25 @@ check-command-crossing-release-1.2.1:
 	  --constraints $(CROSSING_RELEASE_1_2_1)/source/constraints/bf_top.func.sdc --work $(CROSSING_RELEASE_1_2_1)/run \
 	  $(addprefix --expect-fail ,$(CROSSING_LOST_TO_RING_RESET)) \
 	  || { echo "FAIL  check-command-crossing-release-1.2.1 did not fail as expected"; exit 1; }
+
+# MUTANTS
+# Each mutant is the working tree's RTL with the clear taken from an earlier flop of ring_reset_delay. The target
+# passes when each mutant fails exactly its cases.
+define crossing_mutant
+	@rm -rf $(CROSSING_MUTANTS)/$(1)
+	@mkdir -p $(CROSSING_MUTANTS)/$(1)/run
+	@cp -r rtl sim $(CROSSING_MUTANTS)/$(1)/
+	@sed -i 's/assign ring_in_reset = ring_reset_delay\[2\];/assign ring_in_reset = ring_reset_delay[$(2)];/' \
+	  $(CROSSING_MUTANTS)/$(1)/rtl/bf_control.sv
+	@grep -q 'assign ring_in_reset = ring_reset_delay\[$(2)\];' $(CROSSING_MUTANTS)/$(1)/rtl/bf_control.sv \
+	  || { echo "FAIL  check-command-crossing-mutants: the clear could not be moved to ring_reset_delay[$(2)]"; exit 1; }
+	@timeout 600 python3 tests/crossing/run_crossing.py --label "$(1)" --jobs $(THREADS) --only-expected \
+	  --rtl $(CROSSING_MUTANTS)/$(1)/rtl --sim $(CROSSING_MUTANTS)/$(1)/sim \
+	  --constraints constraints/bf_top.func.sdc --work $(CROSSING_MUTANTS)/$(1)/run \
+	  $(addprefix --expect-fail ,$(3)) \
+	  || { echo "FAIL  check-command-crossing-mutants: $(1) did not fail as expected"; exit 1; }
+endef
+
+check-command-crossing-mutants:
+	$(call crossing_mutant,one-flop,0,$(CROSSING_LOST_WITH_ONE_FLOP))
+	$(call crossing_mutant,two-flops,1,$(CROSSING_LOST_WITH_TWO_FLOPS))

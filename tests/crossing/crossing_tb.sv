@@ -91,8 +91,12 @@ module crossing_tb #(
   real     setting;
   bit      settings_done = 1'b0;
   bit      checking = 1'b0;
+  real     ring_insertion_ps;
+  bit      ring_inserted = 1'b0;
   int      sync_delay_count = 0;
   int      sync_late_count = 0;
+  int      sync_aperture_count = 0;
+  int      aperture_late_edges = 0;
   event    list_syncs;
 
   function automatic longint ps_ticks(real ps);
@@ -119,6 +123,7 @@ module crossing_tb #(
     core_phase = $value$plusargs("core_phase_ps=%f", setting) ? ps_ticks(setting) : ps_ticks(123.4);
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 150_000.0;
     if (!$value$plusargs("field_pattern=%d", only_pattern)) only_pattern = -1;
+    ring_inserted = $value$plusargs("ring_insertion_ps=%f", ring_insertion_ps);
     settings_done = 1'b1;
   end
 
@@ -652,10 +657,8 @@ module crossing_tb #(
   endfunction
 
   // COMMANDS
-  task automatic write_word(input int beam, input logic [7:0] address, input logic [63:0] word);
+  task automatic write_window(input int beam, input logic [7:0] address, input logic [63:0] word);
     logic [31:0] echo;
-    logic [31:0] status;
-    bit          idle;
     @(posedge ring_clk);
     post_frame(RING_WRITE, ADDR_WIN_ADDR, {23'd0, beam[0], address});
     post_frame(RING_WRITE, ADDR_WIN_DATA_LO, word[31:0]);
@@ -663,6 +666,12 @@ module crossing_tb #(
     take_response(ADDR_WIN_ADDR, echo);
     take_response(ADDR_WIN_DATA_LO, echo);
     take_response(ADDR_WIN_DATA_HI, echo);
+  endtask
+
+  task automatic write_word(input int beam, input logic [7:0] address, input logic [63:0] word);
+    logic [31:0] status;
+    bit          idle;
+    write_window(beam, address, word);
     write_then_poll(ADDR_COMMAND, COMMAND_WRITE_WORD, 0, status, idle);
     if (!idle) bench_error("busy stays set after a word write");
   endtask
@@ -869,8 +878,8 @@ module crossing_tb #(
   // RING RESET WITH A COMMAND OUTSTANDING
   // The COMMAND frame is posted alone on an idle ring, so that the edge that executes it is known in advance. The
   // pin falls a set time after that edge, and a stretch puts the core edges at a set phase against it.
-  localparam int RACE_OFFSETS = 5;
   localparam int RACE_PHASES = 10;
+  localparam int APERTURE_PLACES = 5;
   localparam int IDLE_LIMIT = 256;
 
   bit          recording = 1'b0;
@@ -880,17 +889,6 @@ module crossing_tb #(
   always @(negedge core_clk) begin
     if (recording && tap_valid === 1'b1) tap_record.push_back({tap_addr, tap_data});
   end
-
-  task automatic write_window(input int beam, input logic [7:0] address, input logic [63:0] word);
-    logic [31:0] echo;
-    @(posedge ring_clk);
-    post_frame(RING_WRITE, ADDR_WIN_ADDR, {23'd0, beam[0], address});
-    post_frame(RING_WRITE, ADDR_WIN_DATA_LO, word[31:0]);
-    post_frame(RING_WRITE, ADDR_WIN_DATA_HI, word[63:32]);
-    take_response(ADDR_WIN_ADDR, echo);
-    take_response(ADDR_WIN_DATA_LO, echo);
-    take_response(ADDR_WIN_DATA_HI, echo);
-  endtask
 
   task automatic command_then_ring_reset(input logic [31:0] command, input longint offset, input longint phase);
     longint executed;
@@ -919,8 +917,17 @@ module crossing_tb #(
   endtask
 
   task automatic ring_reset_during_command(input bit load);
-    longint      offsets [RACE_OFFSETS];
+    real         offsets [6];
+    longint      phases [RACE_PHASES];
+    int          offset_count;
+    int          phase_count;
+    longint      arrival;
+    longint      aperture;
     longint      phase;
+    bit          aimed;
+    int          late_before;
+    int          late_points;
+    int          missed_before;
     logic [63:0] word;
     logic [63:0] expected;
     logic [63:0] stored;
@@ -932,15 +939,33 @@ module crossing_tb #(
     string       point;
     string       changes;
 
-    offsets = '{ps_ticks(50.0), ps_ticks(300.0), ps_ticks(600.0), ps_ticks(1000.0), ps_ticks(2500.0)};
+    // Aperture cases put the core edges inside the first stage's aperture after the toggle arrives, so that it
+    // resolves late. The sixth-edge margin is then smallest when the pin falls just after the COMMAND edge, so they
+    // add a pin fall 1 ps after it.
+    offsets = '{50.0, 300.0, 600.0, 1000.0, 2500.0, 1.0};
+    aimed = dut.u_command_sync.u_request_sync.aperture_late;
+    if (aimed) begin
+      arrival = longint'(dut.u_command_sync.u_request_sync.delay * real'(TICKS_PER_NS));
+      aperture = longint'(dut.u_command_sync.u_request_sync.aperture * real'(TICKS_PER_NS));
+      offset_count = 6;
+      phase_count = APERTURE_PLACES;
+      for (int j = 0; j < APERTURE_PLACES; j++) begin
+        phases[j] = (arrival + aperture * (2 * j + 1) / (2 * APERTURE_PLACES)) % CORE_PERIOD;
+      end
+    end else begin
+      offset_count = 5;
+      phase_count = RACE_PHASES;
+      for (int k = 0; k < RACE_PHASES; k++) phases[k] = CORE_PERIOD * (2 * k + 1) / (2 * RACE_PHASES);
+    end
     reset_both();
     serial = 0;
+    late_points = 0;
 
     for (int prior = 0; prior < 2; prior++) begin
-      for (int o = 0; o < RACE_OFFSETS; o++) begin
-        for (int k = 0; k < RACE_PHASES; k++) begin
+      for (int o = 0; o < offset_count; o++) begin
+        for (int k = 0; k < phase_count; k++) begin
           serial++;
-          phase = CORE_PERIOD * (2 * k + 1) / (2 * RACE_PHASES);
+          phase = phases[k];
           beam = serial % 2;
           address = 8'h40 + 8'(serial);
           set = 4'(1 + serial % 15);
@@ -950,9 +975,13 @@ module crossing_tb #(
           end else begin
             point = $sformatf("word write to SRAM %0d word %h", beam, address);
           end
-          point = $sformatf("%s, request toggle %0d before, ring reset %0.2f ns after the COMMAND edge", point, prior,
-                            ns(offsets[o]));
-          point = $sformatf("%s, first core edge %0.3f ns after it", point, ns(phase));
+          point = $sformatf("%s, request toggle %0d before, ring reset %0.3f ns after the COMMAND edge", point, prior,
+                            offsets[o] / 1000.0);
+          point = $sformatf("%s, first core edge %0.4f ns after it", point, ns(phase));
+          if (aimed) begin
+            point = $sformatf("%s, an edge %0.1f ps after the toggle reaches the first stage", point,
+                              ns((phase - arrival % CORE_PERIOD + CORE_PERIOD) % CORE_PERIOD) * 1000.0);
+          end
 
           // set up
           preload_srams();
@@ -965,10 +994,12 @@ module crossing_tb #(
           recording = 1'b1;
 
           // race
+          late_before = aperture_late_edges;
+          missed_before = missed;
           if (load) begin
-            command_then_ring_reset(COMMAND_LOAD | (32'(set) << 4), offsets[o], phase);
+            command_then_ring_reset(COMMAND_LOAD | (32'(set) << 4), ps_ticks(offsets[o]), phase);
           end else begin
-            command_then_ring_reset(COMMAND_WRITE_WORD, offsets[o], phase);
+            command_then_ring_reset(COMMAND_WRITE_WORD, ps_ticks(offsets[o]), phase);
           end
           recording = 1'b0;
           points++;
@@ -1007,10 +1038,21 @@ module crossing_tb #(
               if (changes != "") miss($sformatf("%s: %s besides the word written", point, changes));
             end
           end
+
+          // A command carried out without the late resolution shows that the edges missed the aperture.
+          if (aperture_late_edges != late_before) begin
+            late_points++;
+          end else if (aimed && missed == missed_before) begin
+            bench_error($sformatf("%s: carried out with no late resolution of the first stage", point));
+          end
         end
       end
     end
-    verdict($sformatf(", %0d commands lost", lost));
+    if (aimed) begin
+      verdict($sformatf(", %0d commands lost, first stage late at %0d points", lost, late_points));
+    end else begin
+      verdict($sformatf(", %0d commands lost", lost));
+    end
   endtask
 
   // SYNCHRONIZER LIST
@@ -1054,6 +1096,24 @@ module crossing_tb #(
     #1;
     if ($test$plusargs("sync_delay=") && sync_delay_count == 0) bench_error("no synchronizer matches +sync_delay");
     if ($test$plusargs("sync_late=") && sync_late_count == 0) bench_error("no synchronizer matches +sync_late");
+    if ($test$plusargs("sync_aperture=") && sync_aperture_count == 0) bench_error("no synchronizer matches +sync_aperture");
+    if (dut.u_command_sync.u_request_sync.delayed && dut.u_command_sync.u_request_sync.delay_ps > ring_to_core_ps) begin
+      bench_error("the request synchronizer's path is longer than the ring_clk to core_clk bound");
+    end
+
+    // The design allows the ring clock an insertion delay below one core_clk period, and the bench adds it to the
+    // request toggle's path alone.
+    if (ring_inserted) begin
+      if (ring_insertion_ps < 0.0 || ps_ticks(ring_insertion_ps) >= CORE_PERIOD) begin
+        bench_error("the ring clock's insertion delay is not below one core_clk period");
+      end
+      if (scenario != "ring_reset_during_write_word" && scenario != "ring_reset_during_load") begin
+        bench_error("a ring clock insertion delay was asked for outside a ring reset during a command");
+      end
+      if (!dut.u_command_sync.u_request_sync.delayed || sync_delay_count != 1) begin
+        bench_error("a ring clock insertion delay needs a path delay on the request synchronizer alone");
+      end
+    end
 
     if (scenario == "discover") discover();
     else if (scenario == "abandoned_load") abandoned_load();

@@ -38,11 +38,26 @@ FLAG_CASES = {"abandoned_load": ["500", "bound"], "abandon_then_core_reset": ["b
 # a case keeps to one: op and address late after a word write, op and set bits 3 and 1 late after a load.
 FIELD_PATTERNS = {"ring_reset_after_write_word": 6, "ring_reset_after_load": 5}
 FIELD_PATTERN = {"ring_reset_after_write_word": 0, "ring_reset_after_load": 1}
-# Commands met by a ring reset sweep the request synchronizer alone: its path from none up to the bound, and a late
-# first stage. These cases run longest, so they go first.
+# Commands met by a ring reset sweep the request synchronizer alone: its path from none up to the bound, a late
+# first stage, and a path at the bound whose first stage resolves late only inside its aperture, with the ring
+# clock's insertion delay added or not. These cases run longest, so they go first.
 REQUEST_SYNC = "u_command_sync.u_request_sync"
 REQUEST_SCENARIOS = ["ring_reset_during_write_word", "ring_reset_during_load"]
-REQUEST_MODES = ["delay-300", "delay-600", "delay-bound", "late"]
+# An input that moves less than 20 ps before an edge is taken one edge late. This is about the setup time of the
+# library's flops at the typical corner, and the bench places its edges inside it.
+APERTURE_PS = 20.0
+# The design allows the ring clock an insertion delay below one core_clk period, and these cases put it just below.
+RING_INSERTION_PS = 930.0
+REQUEST_MODES = [
+    # mode, path delay, ring clock insertion delay, first stage
+    ("delay-300", 300.0, 0.0, ""),
+    ("delay-600", 600.0, 0.0, ""),
+    ("delay-bound", "bound", 0.0, ""),
+    ("late", None, 0.0, "late"),
+    ("delay-bound-aperture", "bound", 0.0, "aperture"),
+    (f"delay-bound-ring-insertion-{RING_INSERTION_PS:g}", "bound", RING_INSERTION_PS, ""),
+    (f"delay-bound-ring-insertion-{RING_INSERTION_PS:g}-aperture", "bound", RING_INSERTION_PS, "aperture"),
+]
 CASE_TIMEOUT = 120
 COMPILE_TIMEOUT = 120
 
@@ -120,7 +135,8 @@ def run_case(binary, work, case, bound_args):
     log.write_text(" ".join(command) + "\n" + output)
 
     verdicts = [line for line in output.splitlines() if line.startswith(("PASS  ", "FAIL  "))]
-    matched = len([line for line in output.splitlines() if line.startswith(("SYNC DELAY ", "SYNC LATE "))])
+    matched = len([line for line in output.splitlines()
+                   if line.startswith(("SYNC DELAY ", "SYNC LATE ", "SYNC APERTURE "))])
     if code is None:
         return Result(case, f"FAIL  {case.ident}: timed out after {CASE_TIMEOUT} s", False, True, seconds)
     if len(verdicts) != 1:
@@ -160,14 +176,19 @@ def build_cases(label, syncs, bounds, held_flag):
         fail(label, f"{len(request_paths)} synchronizers are named {REQUEST_SYNC}, not one")
     for scenario in REQUEST_SCENARIOS:
         cases.append(Case(f"{scenario}/none", scenario))
-        for mode in REQUEST_MODES:
-            if mode == "late":
-                settings = [f"+sync_late={request_paths[0]}"]
-            else:
-                wanted = bounds["ring_to_core"] if mode == "delay-bound" else float(mode.split("-")[1])
-                delay = min(wanted, bounds["ring_to_core"])
-                settings = [f"+sync_delay={request_paths[0]}", f"+sync_delay_ps={delay:g}"]
-            cases.append(Case(f"{scenario}/{mode}/{REQUEST_SYNC}", scenario, settings, 1))
+        for mode, wanted, insertion, stage in REQUEST_MODES:
+            settings = []
+            if wanted is not None:
+                delay = bounds["ring_to_core"] if wanted == "bound" else min(wanted, bounds["ring_to_core"])
+                settings += [f"+sync_delay={request_paths[0]}", f"+sync_delay_ps={delay:g}"]
+            if insertion:
+                settings.append(f"+ring_insertion_ps={insertion:g}")
+            if stage == "late":
+                settings.append(f"+sync_late={request_paths[0]}")
+            elif stage == "aperture":
+                settings += [f"+sync_aperture={request_paths[0]}", f"+sync_aperture_ps={APERTURE_PS:g}"]
+            matches = int(wanted is not None) + int(stage != "")
+            cases.append(Case(f"{scenario}/{mode}/{REQUEST_SYNC}", scenario, settings, matches))
 
     for scenario, domain, modes in SCENARIOS:
         if scenario in FIELD_PATTERNS:
