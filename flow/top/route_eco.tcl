@@ -190,14 +190,27 @@ proc placed_box {inst box} {
 }
 
 # The tapered shapes of each rule-carrying net in a block, as a dict of net name to {layer xMin yMin xMax yMax}
-# keys. A net that stores no path with its rule has lost the mark, and nothing could be told apart.
+# keys. A net that stores no path with its rule has lost the mark, and nothing could be told apart. The
+# exception is a net that lies within 1 um, such as a driver abutting its only load: the router tapers all of
+# it at the pins, so every shape is a taper.
 proc rule_net_tapers {block} {
   set tapers [dict create]
+  set reach [dbu 1.0]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
     set shapes [wire_shapes [$net getWire]]
     if {[lsearch -exact -index 5 $shapes 1] < 0} {
-      error "net [$net getName] stores no path with its rule [[$net getNonDefaultRule] getName]"
+      set xs [concat [lsearch -all -inline -index 1 -subindices $shapes *] \
+        [lsearch -all -inline -index 3 -subindices $shapes *]]
+      set ys [concat [lsearch -all -inline -index 2 -subindices $shapes *] \
+        [lsearch -all -inline -index 4 -subindices $shapes *]]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$width >= $reach || $height >= $reach} {
+        error "net [$net getName] stores no path with its rule [[$net getNonDefaultRule] getName]"
+      }
+      puts [format "rule-carrying net %s: no path with its rule, %.3f x %.3f um, taken as all taper" \
+        [$net getName] [microns $width] [microns $height]]
     }
     set keys [dict create]
     foreach shape $shapes {
