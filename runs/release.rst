@@ -5,6 +5,107 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-10
+----------
+
+Run rel-10 was the attempt at release 1.2.2: ``make signoff THREADS=8`` on
+a clean checkout of commit dc3c9b3, release 1.2.1's flow with the ring
+reset's three added flops (record Release 1.2.2: ring reset after a posted
+command). CI's ``.ci/run`` on a clean clone of commit 8fcf074 ran beside
+its first 18 minutes and passed.
+
+The tile took 57 minutes to its abstract, and every database, netlist and
+view of it is byte for byte release 1.2's. Its sign-off gave SIGNOFF PASS
+(29 passed). The top was synthesized, placed and routed again from the
+changed RTL: synthesis to clock tree in 13 minutes, the route stage in 75
+(detailed route 71.4 minutes, 8.8 hours of CPU, 0 violations), with
+``gcell lines: none through a tile pin``. At global route the top read
++41.3 ps of setup at SS after repair and +5.0 ps of hold at FF.
+
+The ECO stage then stopped, and the run with it, 90 minutes into the top (00:49:56 UTC):
+
+::
+
+  Error: route_eco.tcl, 465 net clk_flops_1_net0 stores no path with its rule CTS_NDR_5
+
+``clk_flops_1_net0`` runs from the root buffer ``clk_flops_1`` (BUFx10) to
+``clkbuf_0_clk_flops_1`` (BUFx12f), which the new placement put beside it.
+Its wire is a 72 nm M2 hop between the two pins, and the router tapers all
+of it, so no shape carries the rule. The ECO stage reads a rule-carrying net
+with no rule path as one that has lost its taper marks and stops, since it
+could not tell the tapers from the rest. A net that lies within 1 um is now
+taken as all taper and named in the log (commit 7837298). On rel-10's
+routed top that proc names this net alone (0.100 x 0.022 um) and keeps
+the other 34 rule nets as before, and a long signal net given the rule
+still stops it.
+
+Run top-r9 continued rel-10's build in the working folder from the ECO
+stage, with that commit. Its ECO put in 207 hold buffers for 198
+endpoints, routed 432 nets that had lost their wires and changed kept wires
+of 21 nets, none of them clock nets. Its detailed route took 57.0 minutes
+and ended with no violation. The clock rule check found no router marker
+on the rule nets and 15 shapes below the rule beside wires routed there
+(22 in release 1.2.1), and the router's check over the spine found 171
+markers on other nets (157 in release 1.2.1).
+
+Then ``make signoff THREADS=8`` went on from the ECO's result in the same
+folder (01:02 to 02:48 UTC). The tile's sign-off gave SIGNOFF PASS (29
+passed) again, the top's gave SIGNOFF PASS (31 passed; frozen, antenna and
+rebuilt not applicable) with record 17 of 17 against release 1.2.1's rows,
+and ``make checks`` passed every check, the command crossing bench with 92
+of 92 cases and the scan shift through all 19 chains (17,492 flops, the
+longest chain 1016). ``make rule-net-coupling`` gave at most 0.48 fF a pair
+for the 15 shapes below the clock rule, 9.99% of ``clknet_0_clk_flops_1``'s
+4.83 fF beside ``net4196``. The trunk net ``clk_trunk_centre_net0`` has the
+largest coupling, 2.43 fF beside the same net, which is 8.4% of its
+29.0 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, bf_top
+     - release 1.2.1 (rel-9)
+     - top-r9
+   * - setup SS / TT / FF, func (ps)
+     - +61.0 / +190.0 / +254.3
+     - +60.9 / +187.8 / +254.4
+   * - hold SS / TT / FF, func and shift (ps)
+     - +24.0 / +14.8 / +6.4
+     - +19.7 / +13.3 / +7.8
+   * - setup at SS, shift (ps)
+     - +413.1
+     - +485.2
+   * - clock pin slew at TT
+     - 41.4 ps
+     - 42.3 ps
+   * - drop VDD
+     - 1.92%
+     - 1.89%
+   * - power at TT, workload run
+     - 161.6 mW
+     - 161.5 mW
+   * - cells synthesized / placed, cell area
+     - 12,236 / 18,091, 2,319.1 um2
+     - 12,116 / 17,495, 2,275.1 um2
+   * - routed wire length
+     - 210,788 um
+     - 210,176 um
+   * - ECO hold buffers, shapes below the clock rule, router markers over the spine
+     - 254, 22, 157
+     - 207, 15, 171
+
+On top-r9's build, ``make views THREADS=4 HANDOFF_TILE_RUN=rel-10
+HANDOFF_TOP_RUN=top-r9`` wrote both hand-offs, and ``make check-handoff``
+passed all eight sessions (the top: 2275 register clock pins, 45 of them
+spare flops on their tie net; shift at FF setup +699.4 ps, hold +7.8 ps).
+
+Top-r9 is not a clean-checkout run, so it does not make release 1.2.2.
+Its stages up to the route are those of commit dc3c9b3, which commit
+7837298 leaves unchanged, and its ECO and finish are 7837298's. Runs at 8
+threads have repeated byte for byte so far (rel-8 and rel-9), so a
+clean-checkout run of 7837298 or a later commit with the same flow is
+expected to build the same databases. That run has not been made.
+
 Run rel-9
 ---------
 

@@ -359,5 +359,25 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - release 1.2.1; every database equal to rel-8's; top route 69.0 min, ECO 52.1 min (254 hold buffers); views, hand-off check and both ``--release`` runs passed
+   * - rel-10
+     - both
+     - dc3c9b3 (ring reset held three core cycles longer)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS (29 passed); the top's ECO stage stopped on ``clk_flops_1_net0``, a clock net with no path under its rule
+     - top +41.3 at global route after repair
+     - 0
+     - top +18.4, FF +5.0 at global route
+     - none
+     - 0 router after the first route (71.4 min)
+     - not a release; tile databases equal release 1.2's
+   * - top-r9
+     - both
+     - 7837298 (ECO stage takes an all-taper clock net), from rel-10's routed top in the working folder
+     - ECO, finish, ``make checks`` and sign-off: tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed, record 17 of 17)
+     - tile +61.3, top +60.9
+     - 0
+     - tile +16.7, FF +6.2; top +19.7, FF +7.8
+     - none
+     - 0 router, 0 DRC beyond stock
+     - not a clean checkout, so not a release; ECO 207 hold buffers, detailed route 57.0 min; 15 shapes below the clock rule
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing, Release 1.2.2: ring reset after a posted command.

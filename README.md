@@ -26,6 +26,10 @@ needs a reason from a report, a review or a failing test. The spare cells
 of release 1.2 are a layout addition, and the RTL did not change for them.
 Release 1.2.1 changes the loader and the ring registers for two faults that
 the command crossing bench shows (record Release 1.2.1: command crossing).
+Since then, three flops hold the ring reset's clear of the core domain back,
+so that a command posted just before the reset is carried out (record
+Release 1.2.2: ring reset after a posted command). That change is laid out
+and signed off (run top-r9) but not yet released.
 
 ## Targets and results
 
@@ -68,6 +72,16 @@ a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
 | coverage | 90% of lines and branches | 100% and 100% on both levels | 100% and 100% on both levels | sign-off |
 | scan chains | 19 at the top ports | 19, all flushed (17,489 flops) | 19, all flushed (17,496 flops) | `make check-scan-shift` |
 
+Main after release 1.2.1 (commit 7837298) was laid out by run rel-10 up to
+its route and by run top-r9 from the ECO on, in the working folder. Both
+levels gave SIGNOFF PASS there, the top with record 17 of 17 against these
+rows. The top's figures in top-r9: setup +60.9 ps at SS, +187.8 at TT and
++254.4 at FF; hold +19.7, +13.3 and +7.8 ps; shift setup +485.2 ps at SS;
+clock pin slew 42.3 ps; IR drop 1.89%; power 161.5 mW; 12,116 cells
+synthesized and 17,495 placed; 17,492 scan flops (record Release runs,
+section Run rel-10). They are not a release's, since top-r9 is not a
+clean-checkout run.
+
 ## Releases
 
 Release 1.2.1 is the latest release: commit a3e6840, built by run rel-9,
@@ -95,6 +109,13 @@ commit 0e875cb, built the same layout, and its top failed `record` only
 because the figures that the change moves had not been recorded yet
 (record Release runs, section Run rel-8).
 
+Release 1.2.2, the ring reset mend, is not made yet. Its clean-checkout
+run rel-10 of commit dc3c9b3 stopped in the top's ECO stage, on a clock net
+that the new placement had made short enough for the router to taper whole.
+The stage takes such a net as all taper since commit 7837298, and run top-r9
+signed off both levels from rel-10's routed top (record Release runs,
+section Run rel-10). A clean-checkout run of main is the step that remains.
+
 Release 1.2 was commit 8f89b92 (run rel-7, 104.5 minutes), with spare cells
 at both levels. Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes),
 with no spare cell, and release 1.0 commit 7a2f7ea (run rel-4).
@@ -106,25 +127,42 @@ rel-9: bf_tile with 29 passed and record 16 of 16, bf_top with
 31 passed and record 17 of 17. Its figures are those of
 this README's table.
 
+Main (commit 7837298 and the records after it) adds the ring reset mend.
+Both levels of it gave SIGNOFF PASS in run top-r9, which continued the
+clean-checkout run rel-10 from its routed top after the ECO stage's mend.
+
 Closed:
 - `make check-command-crossing` runs the project's own bench of the crossing
-  (Icarus, the real `bf_control` with path delays and late synchronizer
-  stages within the constraints' bounds). It passes all 76 cases, and `make
-  check-command-crossing-release-1.2` shows release 1.2 failing 39 of 86
-  cases on both faults. CI runs the first.
+  (Icarus, the real `bf_control` with path delays, late synchronizer
+  stages within the constraints' bounds, and first stages that resolve late
+  only inside a 20 ps aperture). It passes all 92 cases on main. `make
+  check-command-crossing-release-1.2.1` passes only when release 1.2.1 fails
+  exactly its 14 cases of a command met by a ring reset, and `make
+  check-command-crossing-release-1.2` shows release 1.2 failing 53 of 102.
+  `make check-command-crossing-mutants` passes only when copies of the mend
+  with one or two of its three flops fail exactly their cases (6 and 2).
+  CI runs the first and the last.
 - Bench, coverage (100% of lines and branches) and mutants (top 93.3% and
-  95%, the three known survivors) pass on the mended RTL, as do
-  `check-xprop` and `check-reset-sync`.
-- `make checks` passed every check in rel-9, and `make views` and `make
-  check-handoff` passed on its build.
-- The integration notes give rel-9's figures.
+  95%, the three known survivors) pass on main's RTL, as do `check-xprop`
+  and `check-reset-sync`.
+- `make checks` passed every check in rel-9 and in top-r9, and `make views`
+  and `make check-handoff` (8 sessions) passed on the builds of both.
+- The integration notes give rel-9's figures, those of release 1.2.1.
 
 Open:
+- Release 1.2.2: the clean-checkout run of main and `signoff run
+  --release` on it have not been made. The layout picture and the
+  integration notes are release 1.2.1's.
+- The mend's argument needs the ring clock's insertion delay at
+  `request_toggle` below one `core_clk` period. A probe read 114 to 137 ps
+  at SS on top-r9's layout, and no check holds it.
 - Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
-  cannot tell the two apart by `ID`.
+  cannot tell the two apart by `ID`. Main reads revision 1 too.
 - The command crossing bench rebuilds copies of the registers that it
   forces, sweeps the path delays at discrete points, and leaves out the
-  top's own `swap_in_flight` logic.
+  top's own `swap_in_flight` logic. Its ring clock insertion delay is added
+  to the request toggle's path alone, and the two-flop copy fails on 4
+  points a scenario only.
 
 ### Beam saturation change
 
@@ -182,6 +220,10 @@ Closed:
   router marker on those nets, on a changed clock wire and on a shape below
   the rule beside anything that the ECO did not route; it stopped on a
   planted wire and passes without it.
+- The ECO stage takes a rule-carrying clock net that lies within 1 um and
+  has no path under its rule as all taper, and names it. Such a net stopped
+  run rel-10's ECO (`clk_flops_1_net0`, a 72 nm hop between abutting
+  buffers); a long net without a rule path still stops the stage.
 - `make check-handoff` counts the spare flops, whose clocks are tied, apart
   from the other registers, and fails on a register clock pin without a
   clock, an undriven one included (record Release runs, section Run
@@ -199,8 +241,11 @@ Open and weak points:
   gives false markers. In rel-9's sign-off extraction at SS their coupling
   is at most 0.49 fF a pair (`make rule-net-coupling`). The largest share
   is 9.8% of `clknet_0_clk_flops_0`'s 5.00 fF, beside `_01378_`, and 4.9%
-  of a 0.43 fF stub. Every other pair is under 1%. Sign-off times these as
-  grounded capacitance, and no crosstalk analysis was run on them.
+  of a 0.43 fF stub. Every other pair is under 1%. Main's layout in run
+  top-r9 leaves 15 such shapes, the largest share 9.99% of
+  `clknet_0_clk_flops_1`'s 4.83 fF and the largest coupling 2.43 fF on the
+  trunk net `clk_trunk_centre_net0` (8.4% of 29.0 fF). Sign-off times these
+  as grounded capacitance, and no crosstalk analysis was run on them.
 - The top's IR drop on the kit's RAM views is 1.92% on VDD against 2.0%,
   at the clock tree buffer `clkbuf_4_2__f_clk_flops_1`.
 - The top's worst data slew at SS is 302.5 ps at `place4562/Y` against
@@ -212,7 +257,7 @@ Open and weak points:
   the router builds its workers over the whole die in each pass.
 - The router's own check (`drt::check_drc`), which the ECO stage runs over
   the spine, finds 157 markers on signal nets in rel-9 (164 in release
-  1.2). The ECO's detailed route ended with no violation, and sign-off's
+  1.2, 171 in top-r9). The ECO's detailed route ended with no violation, and sign-off's
   DRC reports no error. We have not examined each of them.
 - Mutants that survive the bench:
   - top: the ring reset synchronizer's second stage left without its reset.
@@ -254,7 +299,7 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every level rebuilt from the committed files; `signoff run` on the tile beside the top's flow, then on the top beside `make checks` |
 | `make power-sources` | `signoff/bf_top.power.toml`, the bump array's IR source points, from the top's M9 straps |
 | `make gds-diff` | the GDS layers that differ between two GDS files, by a layer-by-layer XOR |
-| `make check-command-crossing` | the command crossing bench on this tree; `check-command-crossing-release-1.2` runs it on release 1.2, which must fail |
+| `make check-command-crossing` | the command crossing bench on this tree; `check-command-crossing-release-1.2` and `-release-1.2.1` run it on those releases, which must fail, and `check-command-crossing-mutants` on two weakened copies of the ring reset mend, which must fail |
 | `make rule-net-coupling` | the coupling of the clock nets' shapes below their spacing rule, from sign-off's SPEF |
 
 A stage is redone when the content of its inputs changes. The figures above
@@ -268,6 +313,6 @@ missing.
 
 runs what CI runs on every landing: the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage` on both levels, the command crossing
-bench, the tile's flow through placement and its placed views, the top's
+bench and its two mutants, the tile's flow through placement and its placed views, the top's
 synthesis, the early constraint checks of both levels, and the floorplan
 check of the placed tile.
