@@ -158,6 +158,9 @@ Open:
   at SS on top-r9's layout, and no check holds it.
 - Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
   cannot tell the two apart by `ID`. Main reads revision 1 too.
+- A `valid_mismatch` or `swap_during_load` event that is still crossing
+  when a core reset comes is dropped, since the reset clears its toggle.
+  The interface states such a drop only for `beam_saturated`.
 - The command crossing bench rebuilds copies of the registers that it
   forces, sweeps the path delays at discrete points, and leaves out the
   top's own `swap_in_flight` logic. Its ring clock insertion delay is added
