@@ -8,21 +8,22 @@ beam combiner adds their beams. The ports, ring frames and registers are
 specified in the Saury-BF interface document, whose section Ring holds the
 register map.
 
-Figures in these notes come from the release run rel-9 (release 1.2.1) and its
-sign-off, unless another source is named. Release 1.2.1 changes only the
-command crossing inside the top, so its ports, views and budgets are those
-described here. Its top was placed and routed again, and the figures below
-that follow the layout are rel-9's. The tile is that of release 1.2, and its
-figures are unchanged. The corners are SS (0.63 V, 100 C), TT
-(0.70 V, 25 C) and FF (0.77 V, 0 C).
+Figures in these notes come from the release run rel-11 (release 1.2.2) and
+its sign-off, unless another source is named. Releases 1.2.1 and 1.2.2
+change only the command crossing and the ring reset inside the top, so their
+ports, views and budgets are those described here. The top of release 1.2.2
+was placed and routed again, and the figures below that follow the layout
+are rel-11's. The tile is that of release 1.2, and its figures are
+unchanged. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/handoff/bf_tile/``
 and ``build/handoff/bf_top/``, from the finished databases of the build. The
-views described here were built from run rel-9 (release 1.2.1, commit
-a3e6840). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
+views described here were built from run rel-11 (release 1.2.2, commit
+3b97fd3). In the table, LEVEL stands for ``bf_tile`` or ``bf_top``.
 
 .. list-table::
    :header-rows: 1
@@ -111,26 +112,26 @@ cells. Since the drops of the two levels add, it is split between them:
      - the bump points on M9
      - the tile pins and the spine's cells
      - 2.0% (14 mV)
-     - 1.92%
-     - 1.74%
+     - 1.89%
+     - 1.76%
    * - both
      - the bump points on M9
      - the tile's cells
      - 3% (21 mV)
-     - 2.17%
-     - 2.01%
+     - 2.14%
+     - 2.03%
 
-The measured drops are the sign-off figures of rel-9, and the
+The measured drops are the sign-off figures of rel-11, and the
 last row is their sum. Both analyses take their sources as ideal supplies at
 0.70 V. Any drop ahead of the bumps (package, bumps and redistribution) is not
 in these figures and must be held by the chip.
 
 The top's analysis counts each tile with the 10.43 mW of the tile's workload
-run (rel-9) at its supply pins, and each RAM with the power of the kit's
+run (rel-11) at its supply pins, and each RAM with the power of the kit's
 view as installed plus the specification's figure: 7.35 mW for each delay RAM
 (5.85 mW and 1.5 mW) and 3.98 mW for each tap RAM (2.98 mW and 1.0 mW). That
 is more than the memories are expected to draw, so the top's drop is
-conservative. On the workload run at TT the top drew 161.6 mW (rel-9). With
+conservative. On the workload run at TT the top drew 161.5 mW (rel-11). With
 the specification's RAM power alone run top-r4's database read 1.41% on VDD
 and 1.55% on VSS. Each RAM has its own M5 and M7 straps over its supply pins
 (specification, section Power grid and IR drop).
@@ -178,20 +179,20 @@ Ports) count from the mean clock arrival at the top's registers:
      - transition at the port, core_clk / ring_clk (ps)
      - port capacitance, core_clk / ring_clk (fF)
    * - SS
-     - 355.5 / 120.0
-     - 36.8 / 11.4
-     - 18.7 / 57.0
-     - 3.30 / 14.87
+     - 364.5 / 118.5
+     - 13.7 / 9.7
+     - 18.1 / 55.4
+     - 3.10 / 14.44
    * - TT
-     - 275.0 / 90.4
-     - 25.6 / 9.1
-     - 13.2 / 38.1
-     - 3.48 / 15.23
+     - 282.0 / 89.2
+     - 10.1 / 7.7
+     - 12.8 / 37.0
+     - 3.28 / 14.80
    * - FF
-     - 229.5 / 74.6
-     - 17.9 / 8.2
-     - 10.4 / 26.7
-     - 3.76 / 15.78
+     - 235.2 / 73.6
+     - 8.2 / 7.8
+     - 10.0 / 25.9
+     - 3.56 / 15.36
    * - limit
      -
      - 47.1 / 500
@@ -199,40 +200,38 @@ Ports) count from the mean clock arrival at the top's registers:
      -
 
 The arrivals are the sign-off figures ``clock_arrival_core_clk_func_*_ns``
-and ``clock_arrival_ring_clk_func_*_ns`` of rel-9, counted from the clock edge
+and ``clock_arrival_ring_clk_func_*_ns`` of rel-11, counted from the clock edge
 at the driver's input. Port skew is sign-off's spread of the port registers'
 clock around that mean. The transitions are the largest rising ones that sta
 gives at the port from the hand-off netlist, SPEF and SDC of mode ``func``
 (the ``BUFx4_ASAP7_75t_L`` driver and the port's wire), and the
 capacitances those of the clock pins in the hand-off Liberty views. Both
-were read on the hand-off of run rel-8 (commit 0e875cb), whose files rel-9
-rebuilt unchanged but for the run name in the SDC headers and the date line
-of the SPEF files.
+were read on the hand-off of run rel-11.
 
 The chip's clock tree must give the converter receivers and the combiner's
 registers their edge at the block's mean register arrival, or the offset comes
 out of the port budgets. Counted from the edges at the ``core_clk`` port, at
-SS an ADC input launched on one edge must reach the pins by 780.5 ps after it
-(355.5 + 425) and hold until 355.5 ps after the next edge. A beam output
-launched on one edge settles by 921.7 ps after it (941.2 + 355.5 - 375) and
-changes no earlier than 355.5 ps after it.
+SS an ADC input launched on one edge must reach the pins by 789.5 ps after it
+(364.5 + 425) and hold until 364.5 ps after the next edge. A beam output
+launched on one edge settles by 930.7 ps after it (941.2 + 364.5 - 375) and
+changes no earlier than 364.5 ps after it.
 
 Every ``core_clk`` register of the tiles and the top together lies within
-56.7 ps at SS and 39.6 ps at FF, against the limit of 100 ps (``make
-check-flat-skew`` on rel-9, over 17,320 registers). Sign-off gives the top's
-own registers a skew of 56.7 ps (rel-9) and each tile's 45.0 ps.
+48.3 ps at SS and 36.2 ps at FF, against the limit of 100 ps (``make
+check-flat-skew`` on rel-11, over 17,323 registers). Sign-off gives the top's
+own registers a skew of 34.2 ps (rel-11) and each tile's 45.0 ps.
 
 The kit limits the clock transition at a register pin to 60 ps at TT. The top
-reached 41.4 ps in rel-9, at ``u_delay0.u_history.q[37]`` behind the clock
-gate ``u_delay0.u_history.group[1].u_gate.u_icg``, which the leaf buffer
-``clkbuf_1_0__f_clk_gates_0`` drives, and the tile 46.4 ps, at
+reached 42.3 ps in rel-11, at ``u_control.u_ring_regs.u_win_data_hi.q[19]``
+behind the clock gate ``u_control.u_ring_regs.u_win_data_hi.group[0].u_gate.u_icg``
+(``ring_clk``), and the tile 46.4 ps, at
 ``u_window.shift[1].u_sample.q[11]`` behind a clock gate clone. The clocks
 must reach the ports no slower than the transitions in the table.
 
 Inside the top each tile's clock pin is driven by a ``BUFx24_ASAP7_75t_L``
 from its column's tap. The tile's registers are clocked 149.6 ps (SS),
 109.4 ps (TT) and 86.7 ps (FF) after the edge at its clock port on average,
-with a port skew of 25.0 ps at SS against 47.1 ps (rel-9).
+with a port skew of 25.0 ps at SS against 47.1 ps (rel-11).
 
 Converter inputs of the four blocks
 -----------------------------------
@@ -290,7 +289,7 @@ chip's wiring.
 The ring ports have 5 ns each way, counted from the mean ``ring_clk`` arrival
 at the block's registers. Between two blocks the two budgets fill the whole
 period, so a direct connection rests on the margin beyond them. The sign-off
-of rel-9 left 4.50 ns of setup on the ring outputs and 4.07 ns on the ring
+of rel-11 left 4.50 ns of setup on the ring outputs and 3.96 ns on the ring
 inputs at SS (mode ``shift``, whose ring budgets are those of ``func``), and
 that margin must cover the wire between neighbours and the ``ring_clk`` skew
 between them.
@@ -323,21 +322,21 @@ chain   scan_in       scan_out       clock     flops  contents
 13      scan_in[13]   scan_out[13]   core_clk    956  ``u_tile6`` chain 1
 14      scan_in[14]   scan_out[14]   core_clk    955  ``u_tile7`` chain 0
 15      scan_in[15]   scan_out[15]   core_clk    956  ``u_tile7`` chain 1
-16      scan_in[16]   scan_out[16]   core_clk   1014  top, west half of the spine, from the ADC port registers
-17      scan_in[17]   scan_out[17]   core_clk   1014  top, east half of the spine, from the output registers
+16      scan_in[16]   scan_out[16]   core_clk   1015  top, west half of the spine, from the ADC port registers
+17      scan_in[17]   scan_out[17]   core_clk   1016  top, east half of the spine, from the output registers
 18      scan_in[18]   scan_out[18]   ring_clk    173  top, ring interface and registers at the spine centre
 ======  ============  =============  ========  =====  ===================================================
 
 The lengths are those that ``make check-scan-shift`` traced in the final
-netlists of rel-9, where every chain was shifted through. Eight
+netlists of rel-11, where every chain was shifted through. Eight
 synchronizer flops of the top have no scan twin in the kit and are left out
 of the chains. The ten flops of the beam saturation change (spare
 ``DFFHQNx1`` cells, specification, section Release 1.3 change) stay outside
 the chains too, so that change leaves the chains and their lengths as they
 are, and these ten flops are neither loaded nor observed by scan. A full
-load takes 1014 shift cycles. Every link runs from a flop's QN to the next
+load takes 1016 shift cycles. Every link runs from a flop's QN to the next
 flop's SI, so a bit leaves a chain of N flops after N shifts, inverted when
-N is odd (chains 0, 2 and so on to 14, and 18).
+N is odd (chains 0, 2 and so on to 14, 16 and 18).
 
 The placement stage of each level writes the order of every chain, from
 ``scan_in`` at position 0, with each flop's location and inversion, to
@@ -403,11 +402,11 @@ gated net of the nearest clock gate or the port net's tree, and in the top,
 from the nearest leaf of the register tree. Its clock pin slew must stay
 under the 60 ps limit at TT with the added wire.
 
-Every spare cell of both levels is free in release 1.2.1. The beam
+Every spare cell of both levels is free in release 1.2.2. The beam
 saturation change (specification, section Release 1.3 change), as mapped by
 run eco-r4 onto release 1.2's routed top, took 69 of the top's 240 spare
 cells: the ten flops, 58 gates and one spine repeater, 34 of them in groups
 05 to 07 beside the ring registers and the event synchronizers at the spine
 centre. After that change a later fix there takes its gates from groups 04
-and 08, about 29 um away. The change has not been mapped onto release
-1.2.1, whose top is a new layout.
+and 08, about 29 um away. The change has not been mapped onto releases
+1.2.1 and 1.2.2, whose tops are new layouts.

@@ -5,6 +5,67 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-11
+----------
+
+Run rel-11 is release 1.2.2: ``make signoff THREADS=8`` on a clean checkout
+of commit 3b97fd3, the ring reset mend of commit dc3c9b3 with the ECO
+stage's mend of commit 7837298 and the records after them. Nothing else
+ran beside it until the tile's sign-off had passed. ``signoff run
+--release`` on the tile then ran beside the top's flow, ``make views``
+beside the top's sign-off once ``make checks`` had ended, and ``signoff
+run --release`` on the top after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 60.3 min (synthesis to abstract and views)
+     - 14.8 min, beside the top's flow
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 162.9 min (synthesis to finish), of which the first route 83.6 min and the ECO stage 64.9 min
+     - 44.0 min, beside ``make checks`` and then ``make views``
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 267.4 minutes (03:53:42 to 08:21:05 UTC). The top's first
+detailed route took 77.6 minutes (9.2 hours of CPU) and the ECO's detailed
+route 60.0, against 71.4 and 57.0 minutes in runs rel-10 and top-r9, with
+the tile's ``--release`` run beside the first route for 20 minutes.
+
+Every database of both levels, the tile's LEF and Liberty views and both
+netlists are byte for byte those that runs rel-10 and top-r9 built, and
+``strmcmp`` found both GDS files equal to theirs. So rel-11's figures are
+those of top-r9, given in the section Run rel-10 below: the ECO put in 207
+hold buffers for 198 endpoints, left 15 shapes below the clock nets' rule
+beside wires that it routed, and changed kept wires of 21 nets, and the
+router's check over the spine found 171 markers on other nets.
+
+``make checks`` passed every check: SLVT share 14.5% of 233,743 cells; the
+four-state simulation; the ring reset synchronizer (passes on the RTL,
+catches stage2 left unreset); the command crossing bench (92 of 92); the
+scan shift through all 19 chains (17,492 flops, the longest chain 1016);
+both floorplans; flat timing at SS (setup +60.9 ps, hold +16.8 ps) and FF
+(setup +247.8 ps, hold +6.2 ps); flat core_clk skew 48.3 ps at SS and
+36.2 ps at FF over 17,323 registers.
+
+``make views`` wrote the hand-off views from rel-11's build in 8.5 minutes,
+and they equal top-r9's but for the run name in the SDC headers and the
+date line of the SPEF files (the GDS files by ``strmcmp``). ``make
+check-handoff`` passed all eight sessions. ``signoff run --release`` gave
+SIGNOFF PASS on the tile (29 passed, 20 minutes) and SIGNOFF PASS on the top
+(31 passed, 40 minutes, 08:21 to 09:01 UTC). ``make rule-net-coupling`` on rel-11's sign-off extraction gave the
+figures of top-r9:
+
+::
+
+  clknet_0_clk_flops_1         net4196               1      0.024   0.048      0.4826      4.83   9.987
+  15 shapes on 6 clock nets beside 9 nets in 10 pairs; largest share 9.987% (clknet_0_clk_flops_1 to net4196, 0.4826 of 4.83 fF)
+
 Run rel-10
 ----------
 
@@ -104,7 +165,8 @@ Its stages up to the route are those of commit dc3c9b3, which commit
 7837298 leaves unchanged, and its ECO and finish are 7837298's. Runs at 8
 threads have repeated byte for byte so far (rel-8 and rel-9), so a
 clean-checkout run of 7837298 or a later commit with the same flow is
-expected to build the same databases. That run has not been made.
+expected to build the same databases. Run rel-11, in the section above, is
+that run.
 
 Run rel-9
 ---------

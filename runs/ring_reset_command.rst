@@ -175,5 +175,7 @@ stopped on a clock net that the new placement made short enough to be all
 taper, and the stage was mended (commit 7837298). Run top-r9 went on from
 rel-10's routed top in the working folder and gave SIGNOFF PASS at both
 levels, the top with record 17 of 17 against release 1.2.1's rows (record
-Release runs, section Run rel-10). Release 1.2.2 needs a clean-checkout run
-of a commit with both changes, which has not been made.
+Release runs, section Run rel-10). Release 1.2.2 is run rel-11, a clean
+checkout of commit 3b97fd3 with both changes. It built the databases of
+rel-10 and top-r9 again, byte for byte, and gave SIGNOFF PASS at both levels
+(record Release runs, section Run rel-11).

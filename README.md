@@ -9,7 +9,7 @@ beams per input are summed into two complex 16-bit beams per cycle. The top
 level, `bf_top`, holds ten SRAMs and eight instances of one hardened tile,
 `bf_tile`.
 
-![bf_top of release 1.2.1 (run rel-9, rendered from its GDS by `make pictures`): eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
+![bf_top of release 1.2.2 (run rel-11, rendered from its GDS by `make pictures`): eight tiles (blue outlines, their cells light blue), delay RAMs fakeregfile_128x64 (orange) and tap SRAMs fakeram_256x64 (red) as LEF outlines, the spine's cells (grey), the clock trunk on its rule (dark green) and its drivers (green squares, enlarged), spare cell groups of both levels (magenta marks); supply mesh, fill and taps not drawn](runs/bf_top_routed.png)
 
 The design is described in `doc/`: the specification, the interface (ports,
 ring frames and registers), the design review table and integration notes.
@@ -26,72 +26,78 @@ needs a reason from a report, a review or a failing test. The spare cells
 of release 1.2 are a layout addition, and the RTL did not change for them.
 Release 1.2.1 changes the loader and the ring registers for two faults that
 the command crossing bench shows (record Release 1.2.1: command crossing).
-Since then, three flops hold the ring reset's clear of the core domain back,
-so that a command posted just before the reset is carried out (record
-Release 1.2.2: ring reset after a posted command). That change is laid out
-and signed off (run top-r9) but not yet released.
+Release 1.2.2 adds three flops that hold the ring reset's clear of the core
+domain back, so that a command posted just before the reset is carried out
+(record Release 1.2.2: ring reset after a posted command).
 
 ## Targets and results
 
-Release 1.2.1 is run rel-9, `make signoff THREADS=8` on a clean checkout of
-commit a3e6840 (record Release runs, section Run rel-9). Beside it stand the
-figures of release 1.2, run rel-7 of commit 8f89b92. The tile of both
-releases is the same, byte for byte. runs/signoff.csv holds release 1.2.1's
-rows. SS is 0.63 V and 100 C, with 5%
-derates and the specified uncertainties. The RAMs have a typical timing view
-only, so every figure on a RAM path at SS and FF is an estimate. The top's IR
-drop and power include the placeholder power of the kit's RAM views (5.85 mW
-a delay RAM and 2.98 mW a tap RAM) on top of the specification's 1.5 mW and
-1.0 mW.
+Release 1.2.2 is run rel-11, `make signoff THREADS=8` on a clean checkout
+of commit 3b97fd3 (record Release runs, section Run rel-11). Beside it
+stand the figures of release 1.2.1, run rel-9 of commit a3e6840. The tile
+of both releases is release 1.2's, byte for byte. runs/signoff.csv holds
+release 1.2.1's rows, against which release 1.2.2 passed `record`. SS is
+0.63 V and 100 C, with 5% derates and the specified uncertainties. The RAMs
+have a typical timing view only, so every figure on a RAM path at SS and FF
+is an estimate. The top's IR drop and power include the placeholder power of
+the kit's RAM views (5.85 mW a delay RAM and 2.98 mW a tap RAM) on top of
+the specification's 1.5 mW and 1.0 mW.
 
-| target | required | release 1.2.1 (rel-9) | release 1.2 (rel-7) | source |
+| target | required | release 1.2.2 (rel-11) | release 1.2.1 (rel-9) | source |
 |---|---|---|---|---|
 | tile setup | 941.2 ps period | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | +61.3 ps at SS, TNS 0; +244.8 at TT, +311.6 at FF | sign-off |
 | tile hold | SS and FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | +16.7 ps at SS, +11.6 at TT, +6.2 at FF | sign-off |
-| top setup | 941.2 ps period | +61.0 ps at SS, TNS 0; +190.0 at TT, +254.3 at FF | +82.3 ps at SS, TNS 0; +204.3 at TT, +271.8 at FF | sign-off |
-| top hold | SS and FF | +24.0 ps at SS, +14.8 at TT, +6.4 at FF | +24.3 ps at SS, +15.3 at TT, +7.3 at FF | sign-off |
-| shift mode setup, tile and top | 10 ns | +5,642.6 and +413.1 ps at SS (the top's on a command path under its new 941.2 ps bound) | +5,642.6 and +4,022.5 ps at SS | sign-off |
-| flat timing, SS | tiles and top together | setup +61.0 ps, hold +16.8 ps | setup +61.3 ps, hold +16.8 ps | `make check-flat-timing` |
-| flat timing, FF | tiles and top together | setup +254.3 ps, hold +6.2 ps | setup +231.3 ps, hold +6.2 ps | `make check-flat-timing` |
-| stall enables, flat | slack through `run` and `swap` | `run` +123.4 ps setup at SS, +130.4 ps hold at FF; `swap` +459.9 ps and +69.4 ps | `run` +96.5 ps setup at SS, +141.3 ps hold at FF; `swap` +448.8 ps and +63.1 ps | `make check-flat-timing` |
-| core_clk skew, tiles and top | at most 100 ps | 56.7 ps at SS, 39.6 ps at FF | 53.5 ps at SS, 36.3 ps at FF | `make check-flat-skew` |
-| clock pin slew at TT | at most 60 ps, 54 ps held | tile as in release 1.2; top 41.4 ps | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 47.6 ps at `u_tap_pipeline.out_data[45]` behind the leaf buffer `clkbuf_3_7_0_clk_flops_2` (BUFx12f, 12 flops) | sign-off |
-| static IR drop | tile 1.0%, top 2.0% | tile as in release 1.2; top 1.92% (VDD) | tile 0.25% (VDD), 0.27% (VSS); top 1.94% and 1.74% | sign-off |
-| power on the workload run, TT |  | tile 10.43 mW; top 161.6 mW with the tiles and the kit's RAM views | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | sign-off |
+| top setup | 941.2 ps period | +60.9 ps at SS, TNS 0; +187.8 at TT, +254.4 at FF | +61.0 ps at SS, TNS 0; +190.0 at TT, +254.3 at FF | sign-off |
+| top hold | SS and FF | +19.7 ps at SS, +13.3 at TT, +7.8 at FF | +24.0 ps at SS, +14.8 at TT, +6.4 at FF | sign-off |
+| shift mode setup, tile and top | 10 ns | +5,642.6 and +485.2 ps at SS (the top's from `command_op` to the loader under the 941.2 ps bound) | +5,642.6 and +413.1 ps at SS (the top's on a command path under its new 941.2 ps bound) | sign-off |
+| flat timing, SS | tiles and top together | setup +60.9 ps, hold +16.8 ps | setup +61.0 ps, hold +16.8 ps | `make check-flat-timing` |
+| flat timing, FF | tiles and top together | setup +247.8 ps, hold +6.2 ps | setup +254.3 ps, hold +6.2 ps | `make check-flat-timing` |
+| stall enables, flat | slack through `run` and `swap` | `run` +132.8 ps setup at SS, +147.5 ps hold at FF; `swap` +461.8 ps and +70.0 ps | `run` +123.4 ps setup at SS, +130.4 ps hold at FF; `swap` +459.9 ps and +69.4 ps | `make check-flat-timing` |
+| core_clk skew, tiles and top | at most 100 ps | 48.3 ps at SS, 36.2 ps at FF | 56.7 ps at SS, 39.6 ps at FF | `make check-flat-skew` |
+| clock pin slew at TT | at most 60 ps, 54 ps held | tile 46.4 ps, as in release 1.2; top 42.3 ps at `u_control.u_ring_regs.u_win_data_hi.q[19]` behind its clock gate (ICGx1, 6 flops) | tile 46.4 ps behind the clone `u_window.shift[1].u_sample.group[0].u_gate.u_icg_clone2` (ICGx1, 5 flops); top 41.4 ps | sign-off |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.25% (VDD), 0.27% (VSS); top 1.89% and 1.76% | tile 0.25% (VDD), 0.27% (VSS); top 1.92% and 1.74% | sign-off |
+| power on the workload run, TT | | tile 10.43 mW; top 161.5 mW with the tiles and the kit's RAM views | tile 10.43 mW; top 161.6 mW with the tiles and the kit's RAM views | sign-off |
 | throughput | 2 beam samples a cycle | 2000 per 1000 cycles | 2000 per 1000 cycles | bench run workload |
 | latency at zero delay | at most 22 cycles | 21 | 21 | bench run latency |
 | tile cells | 26,000 planned | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | 27,496 synthesized; 27,031 placed with 255 spares and 54 clock gate clones | sign-off |
-| top cells of its own | 17,000 planned | 12,236 synthesized; 18,091 placed | 12,198 synthesized; 17,836 placed with 255 spares and 68 clones | sign-off |
-| all cells | about 225,000 | 217,243 in all levels (sign-off's count of the synthesized cells) | 217,225 in all levels (sign-off's count of the synthesized cells), 234,084 placed with taps | sign-off, `make check-vt` |
-| spare cells | about 1% of each level | as in release 1.2 (the floorplan is unchanged) | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | `make floorplan-tile`, `floorplan-top` |
+| top cells of its own | 17,000 planned | 12,116 synthesized; 17,495 placed | 12,236 synthesized; 18,091 placed | sign-off |
+| all cells | about 225,000 | 217,144 in all levels (sign-off's count of the synthesized cells), 233,743 placed with taps | 217,243 in all levels (sign-off's count of the synthesized cells), 234,339 placed with taps | sign-off, `make check-vt` |
+| spare cells | about 1% of each level | 15 groups of 16 and a tie cell a level (255 cells); farthest free row site from a group 14.7 um in the tile, 29.8 um in the spine | as in release 1.2.2 (the floorplan is the same) | `make floorplan-tile`, `floorplan-top` |
 | tile utilization | 58% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | placed 58.8% with the spares, 58.3% without; routed 59.2% and 58.7% | `make floorplan-tile` |
 | channels between tiles | at most 10 um | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | 7.968 to 8.016 um, tiles snapped to the M5 tracks; upper row lifted 0.181 um off the gcell lines | `make floorplan-top` |
-| SLVT share | at most 32% | 14.4% of 234,339 cells (tile 15.3%, top 4.1%) | 14.4% of 234,084 cells (tile 15.3%, top 3.9%) | `make check-vt` |
+| SLVT share | at most 32% | 14.5% of 233,743 cells (tile 15.3%, top 4.4%) | 14.4% of 234,339 cells (tile 15.3%, top 4.1%) | `make check-vt` |
 | DRC and LVS | no error beyond a stock block's | both levels pass | both levels pass | sign-off |
-| mutants caught | 85% and 70% | top 93.3% and 95%; tile 96.7% and 100% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | sign-off |
+| mutants caught | 85% and 70% | top 93.3% (28 of 30) and 95%; tile 96.7% and 100% | top 93.3% and 95%; tile 96.7% and 100% | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | 100% and 100% on both levels | sign-off |
-| scan chains | 19 at the top ports | 19, all flushed (17,489 flops) | 19, all flushed (17,496 flops) | `make check-scan-shift` |
-
-Main after release 1.2.1 (commit 7837298) was laid out by run rel-10 up to
-its route and by run top-r9 from the ECO on, in the working folder. Both
-levels gave SIGNOFF PASS there, the top with record 17 of 17 against these
-rows. The top's figures in top-r9: setup +60.9 ps at SS, +187.8 at TT and
-+254.4 at FF; hold +19.7, +13.3 and +7.8 ps; shift setup +485.2 ps at SS;
-clock pin slew 42.3 ps; IR drop 1.89%; power 161.5 mW; 12,116 cells
-synthesized and 17,495 placed; 17,492 scan flops (record Release runs,
-section Run rel-10). They are not a release's, since top-r9 is not a
-clean-checkout run.
+| scan chains | 19 at the top ports | 19, all flushed (17,492 flops) | 19, all flushed (17,489 flops) | `make check-scan-shift` |
 
 ## Releases
 
-Release 1.2.1 is the latest release: commit a3e6840, built by run rel-9,
+Release 1.2.2 is the latest release: commit 3b97fd3, built by run rel-11,
 `make signoff THREADS=8` on a clean checkout with an empty build folder,
-239 minutes for both levels with their sign-off and `make checks`
-(record Release runs, section Run rel-9). Its tile and top both gave SIGNOFF
-PASS, `make views` and `make check-handoff` passed on its build, and
-`signoff run --release` gave SIGNOFF PASS on both levels. It mends two
-faults of release 1.2's command crossing, and nothing else changes (record
-Release 1.2.1: command crossing):
+267.4 minutes for both levels with their sign-off and `make checks`
+(record Release runs, section Run rel-11). Its tile and top both gave
+SIGNOFF PASS, `make views` and `make check-handoff` passed on its build, and
+`signoff run --release` gave SIGNOFF PASS on both levels. It mends one
+fault, and nothing else changes (record Release 1.2.2: ring reset after a
+posted command):
+- A word access or a load posted on the last `ring_clk` edge before
+  `ring_rst_n` falls is carried out, as the interface states (Where
+  requests meet). Three flops after the ring reset's synchronizer in the
+  core domain hold its clear back until the loader has taken the request. In
+  release 1.2.1 the clear could reach the request synchronizer first, and
+  the command was not carried out.
+
+The tile of release 1.2.2 is release 1.2's, byte for byte. The top was
+placed and routed again from the changed RTL. Run rel-10, of commit
+dc3c9b3, stopped in the top's ECO stage on a clock net that the new
+placement had made short enough for the router to taper whole. The stage
+takes such a net as all taper since commit 7837298 (record Release runs,
+section Run rel-10).
+
+Release 1.2.1 was commit a3e6840 (run rel-9, 239 minutes). It mends two
+faults of release 1.2's command crossing (record Release 1.2.1: command
+crossing):
 - An abandoned load's outcome crosses with the command's acknowledge, so
   the `STATUS` read that first shows `busy` clear also shows
   `load_abandoned` (interface notes, Commands). In release 1.2 it crossed
@@ -103,33 +109,15 @@ Release 1.2.1: command crossing):
   (specification, Resets). With release 1.2's 9.7 ns bound such a request
   could replay a write word or a load with half-cleared fields.
 
-The tile of release 1.2.1 is release 1.2's, byte for byte. The top was
-placed and routed again from the changed RTL and constraints. Run rel-8, of
-commit 0e875cb, built the same layout, and its top failed `record` only
-because the figures that the change moves had not been recorded yet
-(record Release runs, section Run rel-8).
-
-Release 1.2.2, the ring reset mend, is not made yet. Its clean-checkout
-run rel-10 of commit dc3c9b3 stopped in the top's ECO stage, on a clock net
-that the new placement had made short enough for the router to taper whole.
-The stage takes such a net as all taper since commit 7837298, and run top-r9
-signed off both levels from rel-10's routed top (record Release runs,
-section Run rel-10). A clean-checkout run of main is the step that remains.
-
 Release 1.2 was commit 8f89b92 (run rel-7, 104.5 minutes), with spare cells
 at both levels. Release 1.1 was commit 0423dc8 (run rel-5, 121 minutes),
 with no spare cell, and release 1.0 commit 7a2f7ea (run rel-4).
 
 ## Status
 
-Release 1.2.1 gives SIGNOFF PASS at both levels from its clean-checkout run
-rel-9: bf_tile with 29 passed and record 16 of 16, bf_top with
-31 passed and record 17 of 17. Its figures are those of
-this README's table.
-
-Main (commit 7837298 and the records after it) adds the ring reset mend.
-Both levels of it gave SIGNOFF PASS in run top-r9, which continued the
-clean-checkout run rel-10 from its routed top after the ECO stage's mend.
+Release 1.2.2 gives SIGNOFF PASS at both levels from its clean-checkout
+run rel-11: bf_tile with 29 passed and record 16 of 16, bf_top with 31
+passed and record 17 of 17. Its figures are those of this README's table.
 
 Closed:
 - `make check-command-crossing` runs the project's own bench of the crossing
@@ -145,19 +133,18 @@ Closed:
 - Bench, coverage (100% of lines and branches) and mutants (top 93.3% and
   95%, the three known survivors) pass on main's RTL, as do `check-xprop`
   and `check-reset-sync`.
-- `make checks` passed every check in rel-9 and in top-r9, and `make views`
-  and `make check-handoff` (8 sessions) passed on the builds of both.
-- The integration notes give rel-9's figures, those of release 1.2.1.
+- `make checks` passed every check in rel-11, and `make views` and `make
+  check-handoff` (8 sessions) passed on its build.
+- The integration notes and the layout picture give rel-11's figures, those
+  of release 1.2.2.
 
 Open:
-- Release 1.2.2: the clean-checkout run of main and `signoff run
-  --release` on it have not been made. The layout picture and the
-  integration notes are release 1.2.1's.
 - The mend's argument needs the ring clock's insertion delay at
   `request_toggle` below one `core_clk` period. A probe read 114 to 137 ps
-  at SS on top-r9's layout, and no check holds it.
-- Release 1.2.1 reads ID revision 1, as release 1.2 does, so software
-  cannot tell the two apart by `ID`. Main reads revision 1 too.
+  at SS on top-r9's layout, which rel-11 built again byte for byte, and no
+  check holds it.
+- Releases 1.2.2 and 1.2.1 read ID revision 1, as release 1.2 does, so
+  software cannot tell the three apart by `ID`.
 - A `valid_mismatch` or `swap_during_load` event that is still crossing
   when a core reset comes is dropped, since the reset clears its toggle.
   The interface states such a drop only for `beam_saturated`.
@@ -170,7 +157,7 @@ Open:
 ### Beam saturation change
 
 The beam saturation status (`STATUS` bit 12 and ID revision 2, planned as
-release 1.3) is not in release 1.2.1. Its patch, its bench and its
+release 1.3) is not in release 1.2.2. Its patch, its bench and its
 metal-only ECO stage under `eco/beam_sat/`, `flow/eco.mk`,
 `signoff/bf_top_beam_sat.toml` and `designs/bf_top_beam_sat.json` work on
 release 1.2's sources and routed top, and run at commit 5eead4b (`make
@@ -179,15 +166,16 @@ signoff` nor CI runs them any more. Where that change stood is given in the
 record Release 1.3 change: beam saturation ECO. It stops on its own clock
 rule check (65 new shapes below the clock nets' double spacing in run
 eco-r4), and equiv and rtl fail on the spare flops' names. On release
-1.2.1 it needs its patch and its ECO stage redone on the new layout.
+1.2.2 it needs its patch and its ECO stage redone on the new layout.
 
 ### Design and flow
 
-Releases 1.2 and 1.2.1 share the tile, the floorplan and the flow. Release
-1.2 gave SIGNOFF PASS at both levels from its clean-checkout run rel-7:
-bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed and
-record 17 of 17. The points below hold for both, with release 1.2.1's
-figures where the top's new layout changed them.
+Releases 1.2, 1.2.1 and 1.2.2 share the tile, the floorplan and the flow,
+apart from the ECO stage's mend of commit 7837298 in release 1.2.2.
+Release 1.2 gave SIGNOFF PASS at both levels from its clean-checkout run
+rel-7: bf_tile with 29 passed and record 16 of 16, bf_top with 31 passed
+and record 17 of 17. The points below hold for all three, with release
+1.2.2's figures where the top's new layout changed them.
 
 Closed:
 - The specification, interface document and design review table; the full
@@ -213,11 +201,11 @@ Closed:
   placement, and the tree stage no longer splits gates. On rel-3's
   placement the tree stage stopped at 101.6 ps estimated; with clones it
   ends at 39.7 ps. Routed, the worst clock pin at TT is 46.4 ps in the tile
-  and 41.4 ps in the top (rel-9).
+  and 42.3 ps in the top (rel-11).
 - The upper tile row stands midway between the router's gcell lines, which
   the route stage checks (700 pins crossed on rel-5's database, none on
-  top-r7, rel-7 and rel-9). The ECO routes of top-r7, rel-6, rel-7 and
-  rel-9 met no DRT-1231 and made no retry.
+  top-r7, rel-7, rel-9 and rel-11). The ECO routes of top-r7, rel-6,
+  rel-7, rel-9 and rel-11 met no DRT-1231 and made no retry.
 - The ECO stage checks the clock nets' double-spacing rule itself after its
   route, since the router's `check_drc` does not apply it. It stops on a
   router marker on those nets, on a changed clock wire and on a shape below
@@ -234,34 +222,34 @@ Closed:
 
 Open and weak points:
 - The ECO route leaves wires that it routed at the layer's own spacing
-  beside the clock nets' double-spacing rule: 22 shapes on 6 clock nets
-  beside 8 nets in release 1.2.1, 22 in release 1.2, and 60 in rel-5, which
-  the hand-run check had missed. In release 1.2, routing those nets again
-  under the trunk's rule left the same 22 places, most of them at pin
-  access. The stage reports them and goes on (record Release 1.2 rebuild,
-  section ECO route and the clock rule). A fix needs the ECO to route with
-  the rules kept, and the router loses its taper marks on read-back, which
-  gives false markers. In rel-9's sign-off extraction at SS their coupling
-  is at most 0.49 fF a pair (`make rule-net-coupling`). The largest share
-  is 9.8% of `clknet_0_clk_flops_0`'s 5.00 fF, beside `_01378_`, and 4.9%
-  of a 0.43 fF stub. Every other pair is under 1%. Main's layout in run
-  top-r9 leaves 15 such shapes, the largest share 9.99% of
-  `clknet_0_clk_flops_1`'s 4.83 fF and the largest coupling 2.43 fF on the
-  trunk net `clk_trunk_centre_net0` (8.4% of 29.0 fF). Sign-off times these
-  as grounded capacitance, and no crosstalk analysis was run on them.
-- The top's IR drop on the kit's RAM views is 1.92% on VDD against 2.0%,
-  at the clock tree buffer `clkbuf_4_2__f_clk_flops_1`.
-- The top's worst data slew at SS is 302.5 ps at `place4562/Y` against
+  beside the clock nets' double-spacing rule: 15 shapes on 6 clock nets
+  beside 9 nets in release 1.2.2, 22 in releases 1.2.1 and 1.2, and 60 in
+  rel-5, which the hand-run check had missed. In release 1.2, routing those
+  nets again under the trunk's rule left the same 22 places, most of them at
+  pin access. The stage reports them and goes on (record Release 1.2
+  rebuild, section ECO route and the clock rule). A fix needs the ECO to
+  route with the rules kept, and the router loses its taper marks on
+  read-back, which gives false markers. In rel-11's sign-off extraction at
+  SS (`make rule-net-coupling`) the largest share is 9.99% of
+  `clknet_0_clk_flops_1`'s 4.83 fF (0.48 fF beside `net4196`), and the
+  largest coupling is 2.43 fF, on the trunk net `clk_trunk_centre_net0`
+  beside the same net (8.4% of 29.0 fF). Every other pair is under 1%.
+  Sign-off times these as grounded capacitance, and no crosstalk analysis
+  was run on them.
+- The top's IR drop on the kit's RAM views is 1.89% on VDD against 2.0%,
+  at the delay RAM `u_delay5.u_sram.u_ram`.
+- The top's worst data slew at SS is 293.7 ps at `place4532/Y` against
   320 ps.
-- Hold at FF is +6.4 ps in the top, at the delay RAM pin
-  `u_delay4.u_sram.u_ram/waddr_in[4]`, and +6.2 ps in the tile. RAM paths
+- Hold at FF is +7.8 ps in the top, at the delay RAM pin
+  `u_delay1.u_sram.u_ram/waddr_in[3]`, and +6.2 ps in the tile. RAM paths
   are estimates on the RAMs' typical view.
-- The ECO route took 44.9 minutes in rel-9 for 254 hold buffers, since
-  the router builds its workers over the whole die in each pass.
+- The ECO route took 60.0 minutes in rel-11 for 207 hold buffers,
+  since the router builds its workers over the whole die in each pass.
 - The router's own check (`drt::check_drc`), which the ECO stage runs over
-  the spine, finds 157 markers on signal nets in rel-9 (164 in release
-  1.2, 171 in top-r9). The ECO's detailed route ended with no violation, and sign-off's
-  DRC reports no error. We have not examined each of them.
+  the spine, finds 171 markers on signal nets in rel-11 (157 in release
+  1.2.1, 164 in release 1.2). The ECO's detailed route ended with no
+  violation, and sign-off's DRC reports no error. We have not examined each
+  of them.
 - Mutants that survive the bench:
   - top: the ring reset synchronizer's second stage left without its reset.
     The sign-off command's mutation simulation (its Yosys netlist in
