@@ -311,7 +311,9 @@ within the same bound as ``beam_saturated``, counted from the ``core_clk``
 edge that registers their cause (the disagreeing valids or the strobe at the
 port, the end of the load's wait). Where the event and the write of 1 fall in
 the same ``ring_clk`` cycle, the event wins and the bit stays set. A ring
-reset clears every sticky bit; a core reset clears none.
+reset clears every sticky bit. A core reset clears none, but a
+``valid_mismatch`` or ``swap_during_load`` event that has not set its bit
+when ``core_rst_n`` falls can be dropped.
 
 Beam saturation status
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -70,9 +70,8 @@ moved before it:
 - The event toggles of ``valid_mismatch`` and ``swap_during_load``: a core
   reset clears every ``core_clk`` register, the toggles among them, so an
   event still crossing is dropped, and a ring reset clears the sticky bits
-  anyway. The interface states that drop for ``beam_saturated`` only, and
-  its sticky bits are said to read set within a bound of their cause, so
-  this is left open.
+  anyway. The interface states that drop in its notes on ``STATUS``, as it
+  does for ``beam_saturated``.
 
 The command crossing is the only place where the interface promises the
 outcome that the race takes away, so the mend stays there.

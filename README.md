@@ -137,6 +137,11 @@ Closed:
   check-handoff` (8 sessions) passed on its build.
 - The integration notes and the layout picture give rel-11's figures, those
   of release 1.2.2.
+- The interface's notes on `STATUS` state that a core reset can drop a
+  `valid_mismatch` or `swap_during_load` event that has not set its bit when
+  `core_rst_n` falls, as they state for `beam_saturated`, since the reset
+  clears the event's toggle. That change to the documents came after
+  release 1.2.2, and the build reads none of them.
 
 Open:
 - The mend's argument needs the ring clock's insertion delay at
@@ -145,9 +150,6 @@ Open:
   check holds it.
 - Releases 1.2.2 and 1.2.1 read ID revision 1, as release 1.2 does, so
   software cannot tell the three apart by `ID`.
-- A `valid_mismatch` or `swap_during_load` event that is still crossing
-  when a core reset comes is dropped, since the reset clears its toggle.
-  The interface states such a drop only for `beam_saturated`.
 - The command crossing bench rebuilds copies of the registers that it
   forces, sweeps the path delays at discrete points, and leaves out the
   top's own `swap_in_flight` logic. Its ring clock insertion delay is added
