@@ -72,7 +72,9 @@ specification now carries and the test or run that must show it.
        gates command acceptance and request detection. A command lost to a
        core reset sets ``command_lost``.
      - bench run ``resets``: each reset in each cycle of a ring-to-core
-       transfer, and an access in the first cycle after each reset
+       transfer, an access in the first cycle after each reset, and two
+       ring resets, each after one ``valid_mismatch`` event, with the bit
+       clear after both
    * - Ring framing by beat count alone. After this block's ring reset in
        back-to-back traffic the count restarts mid-frame, and every later
        frame is decoded out of phase.

@@ -390,4 +390,4 @@ the core.
      - 0 router, 0 DRC beyond stock
      - release 1.2.2; every database equal to those of rel-10 and top-r9; top route 83.6 min, ECO 64.9 min (207 hold buffers); views, hand-off check and both ``--release`` runs passed
 
-Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing, Release 1.2.2: ring reset after a posted command.
+Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing, Release 1.2.2: ring reset after a posted command, Bench: a ring reset's clear of the core half.

@@ -1621,6 +1621,31 @@ module bf_tb;
       expect_not_executed(id, RESULT_LOST, "frame starting at the second ring edge after reset");
       reg_check(ADDR_WIN_LO, 32'h0);
 
+      // A ring reset clears both halves of every crossing (specification, Resets). One mismatched cycle moves
+      // the valid_mismatch event toggle once, so with one such cycle before each of two ring resets, a core half
+      // left uncleared would hold a set toggle at one of them, and the ring half would set the sticky bit again
+      // once it came out of reset.
+      for (int round = 0; round < 2; round++) begin
+        set_flow(FLOW_DIRECT);
+        @(negedge core_clk);
+        drive_cycle(8'h0F, random_data(), 1'b0);
+        repeat (4) begin
+          @(negedge core_clk);
+          drive_cycle(8'hFF, random_data(), 1'b0);
+        end
+        set_flow(FLOW_FULL);
+        #(4 * RING_PERIOD);
+        status_expect(VALID_MISMATCH, 1'b1, $sformatf("valid_mismatch after one mismatched cycle, round %0d", round));
+        sticky_clear(32'(1) << VALID_MISMATCH);
+        @(negedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        pulse_ring_reset(RESET_MINIMUM);
+        // longer than the ring reset's release, the event synchronizer and its change flop together
+        #(8 * RING_PERIOD);
+        status_expect(VALID_MISMATCH, 1'b0,
+                      $sformatf("valid_mismatch after ring reset %0d, one mismatched cycle after the last", round));
+      end
+
       // both resets together at the minimum length, with a swap token in flight
       load_set(0);
       swap_request = 1'b1;

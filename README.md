@@ -135,6 +135,12 @@ Closed:
   and `check-reset-sync`.
 - `make checks` passed every check in rel-11, and `make views` and `make
   check-handoff` (8 sessions) passed on its build.
+- The bench run `resets` holds the ring reset's clear of the core half at
+  the ports: one `valid_mismatch` event before each of two ring resets, and
+  the bit clear after both. It fails on a copy of the RTL whose
+  `ring_reset_delay` never sets its last flop, which passed the bench before
+  (record Bench: a ring reset's clear of the core half). The change is to
+  the bench alone, after release 1.2.2.
 - The integration notes and the layout picture give rel-11's figures, those
   of release 1.2.2.
 - The interface's notes on `STATUS` state that a core reset can drop a
@@ -155,6 +161,9 @@ Open:
   top's own `swap_in_flight` logic. Its ring clock insertion delay is added
   to the request toggle's path alone, and the two-flop copy fails on 4
   points a scenario only.
+- The bench holds the ring reset's clear of the core half through the
+  `valid_mismatch` crossing only; `swap_during_load`'s crossing has the same
+  clear and no case of its own.
 
 ### Beam saturation change
 
