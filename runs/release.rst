@@ -5,6 +5,54 @@ Each release run is ``make signoff THREADS=8`` on a clean checkout of one
 commit, with an empty build folder and nothing moved in the checkout during
 the run.
 
+Run rel-12
+----------
+
+Run rel-12 is not a release: ``make signoff THREADS=8`` on a clean checkout
+of commit e75b862, release 1.2.2 with the bench's new ring reset case
+(record Bench: a ring reset's clear of the core half), on a machine that
+held no build of the project. CI's checks (``.ci/run``, 8 minutes) ran
+beside its first minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow
+     - sign-off
+     - verdict
+   * - bf_tile
+     - 22.4 min (synthesis to abstract and views)
+     - 6.7 min, beside the top's flow
+     - SIGNOFF PASS, 29 passed (frozen, macros, antenna, rebuilt and levels not applicable), record 16 of 16
+   * - bf_top
+     - 46.9 min (synthesis to finish), of which the first route about 22 min and the ECO stage about 18.5 min
+     - 15.6 min, beside ``make checks``
+     - SIGNOFF PASS, 31 passed (frozen, antenna and rebuilt not applicable), record 17 of 17
+
+The run took 85.6 minutes (17:33:32 to 18:59:09 UTC), against rel-11's
+267.4 minutes on the earlier machine. Every sign-off figure of both levels
+equals rel-11's, among them setup +60.9/+187.8/+254.4 ps and hold
++19.7/+13.3/+7.8 ps at SS/TT/FF in the top, IR drop 1.89%, power
+161.5 mW, 12,116 synthesized and 17,495 placed cells. The ECO put in 207
+hold buffers, the router's check over the spine found 171 markers, and
+``make rule-net-coupling`` gave rel-11's 15 shapes and largest share of
+9.987%. ``make pictures`` on rel-12's GDS drew both layout pictures byte
+for byte as committed from rel-11. No database was compared with rel-11's,
+whose build did not survive the move to this machine.
+
+Sign-off's gate-level simulation ran the bench run ``resets``, with its new
+case, on the synthesized and the final netlists from three random starts
+and from all ones, and passed. ``make checks`` passed every check, with
+rel-11's figures: SLVT share 14.5% of 233,743 cells; the four-state
+simulation; the ring reset synchronizer (passes on the RTL, catches stage2
+left unreset); the command crossing bench (92 of 92); the scan shift
+through all 19 chains (17,492 flops, the longest chain 1016); both
+floorplans; flat timing at SS (setup +60.9 ps, hold +16.8 ps) and FF
+(setup +247.8 ps, hold +6.2 ps); flat core_clk skew 48.3 ps at SS and
+36.2 ps at FF. Neither ``make views``
+nor ``signoff run --release`` ran on rel-12.
+
 Run rel-11
 ----------
 

@@ -84,6 +84,12 @@ on the tree with the case, caught 28 of 30 mutants (93.3%) and 19 of 20 in
 control logic (95%), with the three survivors that the README lists, and
 covered 305 of 305 lines and 133 of 133 branches.
 
+Run rel-12, ``make signoff THREADS=8`` on a clean checkout of commit
+e75b862, which holds the case, gave SIGNOFF PASS at both levels. Its
+gate-level simulation ran ``resets`` on the synthesized and the final
+netlists of the top, from three random starts and from all ones, and passed
+(record Release runs, section Run rel-12).
+
 Weak points
 -----------
 

@@ -389,5 +389,15 @@ the core.
      - none
      - 0 router, 0 DRC beyond stock
      - release 1.2.2; every database equal to those of rel-10 and top-r9; top route 83.6 min, ECO 64.9 min (207 hold buffers); views, hand-off check and both ``--release`` runs passed
+   * - rel-12
+     - both
+     - e75b862 (release 1.2.2 with the bench's ring reset case)
+     - ``make signoff THREADS=8`` on a clean checkout: tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed); ``make checks`` passed
+     - tile +61.3, top +60.9
+     - 0
+     - tile +16.7, FF +6.2; top +19.7, FF +7.8
+     - none
+     - 0 router, 0 DRC beyond stock
+     - not a release; every sign-off figure equal to rel-11's, layout pictures equal byte for byte; 85.6 min on this machine (ECO 207 hold buffers)
 
 Records: Tap count (the choice of ``NTAPS``), Tile placement, Top placement, Tile clock tree, routing and sign-off, Top clock tree and global route, Tile at the freeze outline, Top routing, ECO and finish, Hand-off constraints, Top closure, Release runs, Release 1.2 rebuild, Release 1.3 change: beam saturation ECO, Release 1.2.1: command crossing, Release 1.2.2: ring reset after a posted command, Bench: a ring reset's clear of the core half.

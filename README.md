@@ -118,6 +118,9 @@ with no spare cell, and release 1.0 commit 7a2f7ea (run rel-4).
 Release 1.2.2 gives SIGNOFF PASS at both levels from its clean-checkout
 run rel-11: bf_tile with 29 passed and record 16 of 16, bf_top with 31
 passed and record 17 of 17. Its figures are those of this README's table.
+Commit e75b862, release 1.2.2 with one more bench case, gave SIGNOFF PASS
+at both levels from the clean-checkout run rel-12, with every sign-off
+figure equal to rel-11's (record Release runs, section Run rel-12).
 
 Closed:
 - `make check-command-crossing` runs the project's own bench of the crossing
@@ -140,7 +143,8 @@ Closed:
   the bit clear after both. It fails on a copy of the RTL whose
   `ring_reset_delay` never sets its last flop, which passed the bench before
   (record Bench: a ring reset's clear of the core half). The change is to
-  the bench alone, after release 1.2.2.
+  the bench alone, after release 1.2.2, and sign-off's gate-level runs of
+  `resets` passed with it in run rel-12.
 - The integration notes and the layout picture give rel-11's figures, those
   of release 1.2.2.
 - The interface's notes on `STATUS` state that a core reset can drop a
